@@ -111,8 +111,35 @@ module amf #(
   logic [31:0]  rd_row;
   read_status_t read_status;
 
+  // Reader requests, index 0 meas, 1 host, 2 disp
+  logic [2:0]       req_valid;
+  logic [2:0][3:0]  req_rows;
+  logic [2:0][31:0] req_addr;
+  logic [2:0]       req_overwrite;
+  logic [2:0][23:0] req_backlog;
+  logic [2:0]       req_wait_drain;
+  logic [2:0]       req_grant;
+  logic [2:0]       req_clear;
+
+  // Outstanding reads
+  logic [2:0]       read_busy;
+  logic [2:0][31:0] read_oldest_row;
+
+  // Read return
+  logic [2:0]       ret_valid;
+  logic [255:0]     ret_data;
+
+  // Drain pointers
+  logic [31:0] ack_row;
+  logic [31:0] aw_end_row;
+  logic        aw_pend_valid;
+  logic [31:0] aw_pend_row;
+  logic [4:0]  aw_pend_rows;
+
   // Acquisition, FIFO and registers
 
-  // Drain, port, arbiter and readers
+  // Drain, port and arbiter
+
+  // Trigger table and readers
 
 endmodule
