@@ -137,6 +137,213 @@ module amf #(
   logic [4:0]  aw_pend_rows;
 
   // Acquisition, FIFO and registers
+  logic ring_node_rst_n;
+  logic ring_rst_core_n;
+
+  logic                       lane_clear;
+  logic                       lane_capture;
+  logic                       start_now;
+  logic                       any_front;
+  logic                       fifo_room;
+  logic [31:0]                decisions;
+  logic [23:0]                lane_delay;
+  logic [2:0]                 trigger_lane;
+  logic                       lane_align;
+  logic [8:0]                 align_slot;
+  logic [LANES-1:0]           word_valid;
+  logic [LANES-1:0]           front_take;
+  logic [LANES-1:0]           skew_over;
+  logic [LANES-1:0][8:0]      write_slot;
+  logic [LANES-1:0]           mem_write_en;
+  logic [LANES-1:0][8:0]      mem_write_addr;
+  logic [LANES-1:0][31:0]     mem_write_data;
+  logic [LANES-1:0][1:0]      mem_write_marks;
+
+  logic        acq_stopping;
+  logic        lane_fault;
+  logic        fifo_overflow;
+  logic [31:0] overflow_rows;
+
+  config_t     held_values;
+  logic        held_disp_start;
+  logic        held_clear;
+  logic        send_toggle;
+  logic        core_ack;
+  logic        core_ready;
+  config_t     core_values;
+  logic [12:0] status_flags;
+  logic [31:0] status_write_row;
+  logic [31:0] status_ack_row;
+  logic [31:0] status_overflow_rows;
+  logic [31:0] status_dropped;
+  logic [8:0]  status_last_seq;
+  logic [9:0]  status_fill;
+  logic        status_toggle;
+  logic        status_ack;
+
+  amf_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  amf_reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_in_n  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_node_rst_n)
+  );
+
+  amf_reset_sync u_ring_reset_core (
+    .clk       (clk),
+    .rst_in_n  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_rst_core_n)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    amf_lane_writer #(
+      .LANE (i)
+    ) u_lane (
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .pin_valid      (acq_valid[i]),
+      .pin_data       (acq_data[32*i +: 32]),
+      .pin_mark       (acq_mark[2*i +: 2]),
+      .clear          (lane_clear),
+      .capture        (lane_capture),
+      .start_now      (start_now),
+      .any_front      (any_front),
+      .room           (fifo_room),
+      .decisions      (decisions),
+      .lane_delay     (lane_delay),
+      .trigger_lane   (trigger_lane),
+      .skew_limit     (cfg.skew_limit),
+      .align          (lane_align),
+      .align_slot     (align_slot),
+      .word_valid     (word_valid[i]),
+      .front_take     (front_take[i]),
+      .skew_over      (skew_over[i]),
+      .write_slot     (write_slot[i]),
+      .mem_write_en   (mem_write_en[i]),
+      .mem_write_addr (mem_write_addr[i]),
+      .mem_write_data (mem_write_data[i])
+    );
+
+    assign mem_write_marks[i] = {mem_write_data[i][31], mem_write_data[i][15]};
+
+    amf_sram u_sram (
+      .clk        (clk),
+      .write_en   (mem_write_en[i]),
+      .write_addr (mem_write_addr[i]),
+      .write_data (mem_write_data[i]),
+      .read_en    (fifo_rd_en[i]),
+      .read_addr  (fifo_rd_addr[9*i +: 9]),
+      .read_data  (fifo_rd_data[32*i +: 32])
+    );
+  end
+
+  amf_fifo_ctrl u_fifo_ctrl (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .cfg             (cfg),
+    .status_clear    (status_clear),
+    .rd_row          (rd_row),
+    .read_idle       (read_status.idle),
+    .word_valid      (word_valid),
+    .front_take      (front_take),
+    .skew_over       (skew_over),
+    .write_slot      (write_slot),
+    .mem_write_en    (mem_write_en),
+    .mem_write_addr  (mem_write_addr),
+    .mem_write_marks (mem_write_marks),
+    .lane_clear      (lane_clear),
+    .lane_capture    (lane_capture),
+    .start_now       (start_now),
+    .any_front       (any_front),
+    .room            (fifo_room),
+    .decisions       (decisions),
+    .lane_delay      (lane_delay),
+    .trigger_lane    (trigger_lane),
+    .align           (lane_align),
+    .align_slot      (align_slot),
+    .acq_start       (acq_start),
+    .acq_running     (acq_running),
+    .acq_stopped     (acq_stopped),
+    .acq_stopping    (acq_stopping),
+    .wr_row          (wr_row),
+    .fill            (fill),
+    .trig_valid      (trig_valid),
+    .trig_row        (trig_row),
+    .trig_sample     (trig_sample),
+    .lane_fault      (lane_fault),
+    .overflow        (fifo_overflow),
+    .overflow_rows   (overflow_rows)
+  );
+
+  amf_regs u_regs (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .ring_rst_n           (ring_rst_core_n),
+    .scan_en              (scan_en),
+    .held_values          (held_values),
+    .held_disp_start      (held_disp_start),
+    .held_clear           (held_clear),
+    .send_toggle          (send_toggle),
+    .core_ack             (core_ack),
+    .core_ready           (core_ready),
+    .core_values          (core_values),
+    .cfg                  (cfg),
+    .disp_start           (disp_start),
+    .status_clear         (status_clear),
+    .acq_start            (acq_start),
+    .acq_running          (acq_running),
+    .acq_stopping         (acq_stopping),
+    .lane_fault           (lane_fault),
+    .overflow             (fifo_overflow),
+    .wr_row               (wr_row),
+    .overflow_rows        (overflow_rows),
+    .fill                 (fill),
+    .read_status          (read_status),
+    .status_flags         (status_flags),
+    .status_write_row     (status_write_row),
+    .status_ack_row       (status_ack_row),
+    .status_overflow_rows (status_overflow_rows),
+    .status_dropped       (status_dropped),
+    .status_last_seq      (status_last_seq),
+    .status_fill          (status_fill),
+    .status_toggle        (status_toggle),
+    .status_ack           (status_ack)
+  );
+
+  amf_ring_node u_ring_node (
+    .ring_clk             (ring_clk),
+    .rst_n                (ring_node_rst_n),
+    .scan_en              (scan_en),
+    .in_valid             (ring_in_valid),
+    .in_data              (ring_in_data),
+    .out_valid            (ring_out_valid),
+    .out_data             (ring_out_data),
+    .held_values          (held_values),
+    .held_disp_start      (held_disp_start),
+    .held_clear           (held_clear),
+    .send_toggle          (send_toggle),
+    .core_ack             (core_ack),
+    .core_ready           (core_ready),
+    .core_values          (core_values),
+    .status_flags         (status_flags),
+    .status_write_row     (status_write_row),
+    .status_ack_row       (status_ack_row),
+    .status_overflow_rows (status_overflow_rows),
+    .status_dropped       (status_dropped),
+    .status_last_seq      (status_last_seq),
+    .status_fill          (status_fill),
+    .status_toggle        (status_toggle),
+    .status_ack           (status_ack)
+  );
+
 
   // Drain, port and arbiter
 
