@@ -1,0 +1,42 @@
+# Tool commands for synthesis, layout and the equivalence check
+
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+# Synthesis: NETLIST STAGES SEG_ENTRIES RTL...
+SYNTHESIS = $(PIN) env THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Layout: one script of OpenROAD commands
+LAYOUT = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence reference: REFERENCE SEG_ENTRIES RTL...
+define REFERENCE
+$(PIN) gatesyn ref --top amf -G SEG_ENTRIES=$(2) --remove-port scan_out \
+  --lib $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --lib $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  --findings $(1).findings -o $(1) $(3)
+endef
+
+# Equivalence job in FOLDER, on in/reference.v, in/reference.v.boxes,
+# in/netlist.v and the synthesis stages in in/stages. It must run in the real
+# folder, with its inputs one folder below.
+define EQUIVALENCE_JOB
+printf '%s\n' \
+  "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]" \
+  "verilog_design1_top: amf" \
+  "verilog_design2_top: amf" \
+  "liberty_files: [$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib, $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [clk, ring_clk]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: [in/stages]" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 3600" \
+  "report_json: report.json" \
+  "log_file: equivalence.log" > $(1)/job.yaml
+cd $(1) && $(PIN) eqcheck --config job.yaml
+endef
