@@ -60,6 +60,7 @@ module amf_ring_node
   localparam logic [31:0] ID_VALUE = 32'h414D_4601;
 
   logic        previous_valid;
+  logic        dropped;
   logic        dropping;
   logic        frame_start;
   logic [2:0]  byte_count;
@@ -106,19 +107,23 @@ module amf_ring_node
   logic [8:0]  snap_last_seq;
   logic [9:0]  snap_fill;
 
-  // Find frame boundaries; a frame that began during reset is dropped whole
+  // Find frame boundaries; the previous valid runs through reset, so that a frame
+  // which began during reset is dropped whole and the next one is taken
+  always_ff @(posedge ring_clk) begin
+    previous_valid <= in_valid;
+  end
+
   assign frame_start = in_valid & !previous_valid;
   assign byte_index = frame_start ? 3'd0 : byte_count;
+  assign dropping = dropped & !frame_start;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_valid <= 1'b1;
-      dropping <= 1'b1;
+      dropped <= 1'b1;
       byte_count <= 3'd0;
     end else begin
-      previous_valid <= in_valid;
+      dropped <= dropping & in_valid;
       if (!in_valid) begin
-        dropping <= 1'b0;
         byte_count <= 3'd0;
       end else if (byte_index != 3'd6) begin
         byte_count <= byte_index + 3'd1;
