@@ -23,17 +23,19 @@ endef
 # folder, with its inputs one folder below.
 define EQUIVALENCE_JOB
 printf '%s\n' \
-  "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]" \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
   "verilog_design1_top: amf" \
   "verilog_design2_top: amf" \
-  "liberty_files: [$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib, $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]" \
+  "liberty_files: ['$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib', '$(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib']" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
   "clock: [clk, ring_clk]" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
-  "hints: [in/stages]" \
+  "hints: ['in/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: 3600" \
   "report_json: report.json" \
