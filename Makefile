@@ -1,0 +1,113 @@
+# Itri-AMF build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+BUILD ?= build/amf
+SEG_ENTRIES ?= 16
+export BUILD
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RTL := rtl/amf_pkg.sv $(filter-out rtl/amf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+# Content sums: a stage is redone when the content of an input changes, not
+# its date. The sum of a file is rewritten only when it differs.
+SUMS := $(BUILD)/sums
+sums = $(patsubst %,$(SUMS)/%.md5,$(1))
+$(SUMS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+FORCE:
+
+# Settings that are no files
+$(BUILD)/seg_entries.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(SEG_ENTRIES) | cmp -s - $@ || echo $(SEG_ENTRIES) > $@
+
+.PHONY: synth floorplan pins grid taps scan global place report picture cells \
+	check-floorplan check-floorplan-bad ci ci-place equiv clean
+
+# Synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(call sums,$(RTL) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/seg_entries.txt)
+	@mkdir -p $(BUILD)/logs
+	$(SYNTHESIS) $@ $(BUILD)/stages $(SEG_ENTRIES) $(RTL) 2>&1 | tee $(BUILD)/logs/synth.log
+
+# Cell counts over the range of the trigger table: all cells, and those that
+# are neither buffers nor ties
+cells:
+	for entries in 8 16 24; do \
+	  $(MAKE) --no-print-directory BUILD=build/flow/cells_$$entries SEG_ENTRIES=$$entries synth > /dev/null; \
+	  awk -v entries=$$entries '$$1 ~ /^sky130_fd_sc_hd__/ { all++; if ($$1 !~ /__(buf|clkbuf|conb)_/) logic++ } \
+	    END { printf "SEG_ENTRIES %d: %d cells, %d of them logic\n", entries, all, logic }' build/flow/cells_$$entries/synth.v; \
+	done
+
+# Run-time views of the FIFO macro: the LEF with gate areas on its inputs for
+# the antenna check, and Liberty without the 0.04 ns slew limit, which no
+# cell meets, named for each corner
+VIEWS := $(BUILD)/views/$(MACRO).lef $(foreach corner,$(CORNERS),$(BUILD)/views/$(MACRO)_$(corner).lib)
+$(BUILD)/views/$(MACRO).lef: $(KIT)/sky130_sram_macros/lef/$(MACRO).lef Makefile
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+$(BUILD)/views/$(MACRO)_%.lib: $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25C.lib Makefile
+	@mkdir -p $(dir $@)
+	grep -v 'max_transition *: *0.04 *;' $< | sed '1s/^library *([^)]*)/library ($(MACRO)_$*)/' > $@
+
+# Layout stages, each from the checkpoint of the one before
+FLOW := flow/settings.tcl flow/open.tcl constraints/func.sdc constraints/common.sdc
+define stage
+$(1): $(BUILD)/$(1).odb
+$(BUILD)/$(1).odb: $(call sums,flow/$(1).tcl $(FLOW) $(2)) $(VIEWS)
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+$(eval $(call stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call stage,pins,$(BUILD)/floorplan.odb))
+$(eval $(call stage,grid,$(BUILD)/pins.odb))
+$(eval $(call stage,taps,$(BUILD)/grid.odb))
+$(eval $(call stage,scan,$(BUILD)/taps.odb))
+$(eval $(call stage,global,$(BUILD)/scan.odb))
+$(eval $(call stage,placed,$(BUILD)/global.odb))
+place: placed
+
+# Timing and congestion of the placed design
+report: $(BUILD)/placed.odb
+	$(LAYOUT) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report.log
+
+# Picture of the placed design
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+# Floorplan and scan targets of the placed design, and of a damaged copy,
+# which the check must refuse
+check-floorplan: $(BUILD)/placed.odb
+	$(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+check-floorplan-bad: $(BUILD)/placed.odb
+	$(LAYOUT) tests/cases/bad_floorplan.tcl 2>&1 | tee $(BUILD)/logs/bad_floorplan.log
+	! CHECKPOINT=$(BUILD)/bad_floorplan.odb $(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_bad_floorplan.log
+
+# Continuous integration: the flow through global placement, held to its
+# constraints, macros and supplies, to the floorplan and scan targets, and
+# proved equal to the RTL
+ci: ci-place equiv
+	CHECKPOINT=$(BUILD)/global.odb $(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_global.log
+ci-place: $(BUILD)/global.odb
+	$(LAYOUT) flow/check_global.tcl 2>&1 | tee $(BUILD)/logs/check_global.log
+
+# Equivalence of the last netlist of that flow with the RTL
+EQUIV := $(BUILD)/equivalence
+equiv: $(BUILD)/global.odb
+	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	$(LAYOUT) flow/netlist.tcl 2>&1 | tee $(BUILD)/logs/netlist.log
+	$(call REFERENCE,$(EQUIV)/in/reference.v,$(SEG_ENTRIES),$(RTL)) 2>&1 | tee $(BUILD)/logs/reference.log
+	cp -r $(BUILD)/stages $(EQUIV)/in/stages
+	$(call EQUIVALENCE_JOB,$$(realpath $(EQUIV)))
+
+clean:
+	rm -rf $(BUILD)
