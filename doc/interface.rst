@@ -238,6 +238,15 @@ Each reader asks with one registered request size: the least of its backlog, its
 
 Each reader has a return buffer of 8 beats and requests a burst only when the buffer has room for all of it. RREADY and BREADY are 1 whenever the core is out of reset, and R beats may interleave between IDs.
 
+The requests and the drain's next AW are registers, loaded at every edge from registered pointers, so a grant reaches them one cycle late. Two clears therefore act on the value being loaded in the cycle of a grant:
+
+* In the cycle of a drain grant, a reader's request being loaded is cleared when it covers a slot that the AW overwrites.
+* In the cycle of a reader grant, the drain's request being loaded is cleared when it covers a slot of the granted read.
+
+An outstanding read holds the slots from the first row of its reader's oldest outstanding read up to the reader's next row to request, until the last beat of that read is taken. An AW counts as issued, for the test of an overwritten row, from its grant. A row whose slot is overwritten before its own B response has arrived is lost at once. A reader tests only its next row to request, because AWs are issued in row order. The drain does not wait for the B response of one lap before it issues the AW of the next lap for the same slot, because writes with one AWID complete in order.
+
+These rules were model-checked (doc/ordering_model.rst).
+
 Segment readers
 ---------------
 
@@ -256,7 +265,7 @@ A reader's mask (READ_MASK) selects channels. For each row of the window, the re
 Cut windows
 ~~~~~~~~~~~
 
-A reader ends a window early when its next row to request is no longer readable: overwritten (an AW for that row one lap later has been issued) or beyond the last complete row of a stopped acquisition. It sends all words of the rows it has requested, and sets CUT on the window. The beat with ``tlast`` then carries the last words, or has ``tkeep`` all zero if no word is left to send.
+A reader ends a window early when its next row to request is no longer readable: overwritten (an AW for that row one lap later has been issued) or beyond the last complete row of a stopped acquisition. It sends all words of the rows it has requested, after every read already granted has returned, and sets CUT on the window. The beat with ``tlast`` then carries the last words, or has ``tkeep`` all zero if no word is left to send.
 
 Freeing entries
 ~~~~~~~~~~~~~~~
