@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and doc/interface.rst, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A window at slot 125 of a 4 KB-aligned ring gets an 8-beat read that crosses 0x1000; a read at slot 1,020 of a 1,024-row ring runs past its end; a reader 3 rows behind the acknowledged pointer reads 5 rows of the previous lap
+     - high
+     - Each reader registers one request size, the least of backlog, burst limit, free buffer, rows before ACK_ROW, rows to the next 4 KB boundary and rows to the ring's end
+     - bench ``windows``; Murphi ``ddr_order`` (unaligned window)
+   * - R2
+     - Lane 0 at cycle 100+2n and lane 5 at 103+2n: a start at cycle 105 pairs lane 0's word 3 with lane 5's word 1
+     - high
+     - The start takes effect on a trigger-lane word, and each lane starts at its first word after its own delay register
+     - bench ``skew``; lane writer proofs (formal/lane)
+   * - R3
+     - WREADY low while reads move: about four rows are in flight against a two-entry skid buffer
+     - high
+     - The drain reads a row only against a free slot of a W buffer at the pins as deep as the round trip
+     - bench ``wready``; W buffer assertion in the drain's unit bench
+   * - R4
+     - Rows after the last full group never form a burst, so readers waiting on them stall; with the decimator always asking, complete groups below the watermark are never written
+     - high
+     - An idle timeout flushes a partial group, and the drain wins when it holds a group that a waiting reader needs
+     - bench ``flush``; Murphi deadlock check
+   * - L1
+     - Overflow per lane pairs lane 0's word k+1 with lane 5's word k; a stopped lane freezes the lowest write pointer
+     - high
+     - Overflow is decided once per word index and every lane drops exactly the refused indexes; a skew limit flags a lane fault and stops acquisition
+     - bench ``overflow`` and ``skew`` (lane fault)
+   * - L2
+     - A core reset after 7 of 16 beats puts the port out of step with the controller; RREADY held high takes R beats in reset
+     - high
+     - ``rst_n`` is the AXI interface reset, shared with the controller, and every VALID and READY comes from a flop that is 0 in reset
+     - bench ``resets``
+   * - L3
+     - A ring reset 20 ns after a register write clears the held bus before the core takes it
+     - high
+     - The core ignores the toggle while the synchronized ring reset is asserted, and the ring registers are reloaded from the core after a ring reset
+     - bench ``ring_reset``
+   * - L4
+     - A full table with ``meas`` done on entry 5 and ``host`` not started: an overwrite frees entry 5, and ``host`` later sends a new window under number 5
+     - high
+     - An entry is freed only when both segment readers have closed it; a reader closes a cut window with ``tlast`` and CUT
+     - bench ``overwrite``; Murphi ``ddr_order``
+   * - L5
+     - Start at row 0, pre count 100, trigger at row 5: the window starts at row -95
+     - high
+     - A window starts no earlier than row 0, and ``tuser`` reports the count used
+     - bench ``windows`` and ``decimator``
+   * - B1
+     - From a clock root on the south edge, port registers' arrivals spread by about 1.6 ns against 300 ps
+     - high
+     - A trunk to the die's centre and a balanced tree of matched branches padded to the longest
+     - tap arrival report at the clock tree stage; sign-off ``clocks``
+   * - B2
+     - Mirrored pairs leave the outer read ports of macros 0 and 7 without a channel, and ``dout1`` allows 0.028 pF
+     - medium
+     - A channel at each end of the strip
+     - tests/check_floorplan.tcl; sign-off ``electrical``
+   * - B3
+     - With met5 only on the macros' bars and feeds only at the east and west ends, mid-strip drop reaches about 58 mV against 54 mV
+     - medium
+     - Wide met5 over the strip's bar lines and feed points on the north edge as well
+     - sign-off ``ir`` with the real feed points
+   * - B4
+     - A met5 pattern laid from the south edge puts supply straps in the southern 4%, which the reduced revision loses or shifts
+     - low
+     - The met5 pattern is laid from the north edge and stops above the southern 4%, and the clock root sits above it
+     - pin comparison of the reduced revision against the base
+   * - B5
+     - The size check allows 1.5 times the locked size, and 8 to 24 table entries move the total by only about 3,000 cells
+     - low
+     - The plan states the locked size and the factor, and the planned size is corrected if the table size cannot reach it
+     - first synthesis cell count in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - During acquisition the ring reset clears the toggle and the control registers; a ``clk`` edge between the toggle's and the reset's synchronizers loads the cleared bus, and the drain writes at the reset-value base
+     - high s
+     - The core stages a transfer and commits it only after the synchronized ring reset has   b tayed inactive for three more cycles; the toggle is tracked during the reset
+     - ench ``ring_reset``
+   * - S2
+     - Ring of 1,024 rows, window 400 to 1,400 read 600 rows behind the drain: the AW for row 1,424 marks the segment, and the reader ends with 577 intact rows unread; a decimator span outside the window waits forever for a lost row
+     - high r
+     - No per-segment mark: each reader, the decimator too, ends early only when its own next ow to request is no longer readable
+     - bench ``overwrite``; Murphi ``ddr_order``
+   * - S3
+     - A lane fault at row 1,200 with a window to row 1,500: readers wait forever, and lanes stop at unequal pointers
+     - high
+     - At a stop the last complete row is defined, later words are discarded, pointers are equal again, and open windows and spans end there with ``tlast`` and CUT
+     - bench ``skew`` (lane fault) and ``flush`` (stop)
+   * - S4
+     - A request registered before a drain grant for the same slots is granted one cycle later, and a reader granted twice puts 16 beats in flight for an 8-beat buffer
+     - high
+     - A grant clears the winner's request; in a drain grant's cycle, a request being loaded is cleared when its slots are overwritten, and in a reader grant's cycle, the drain's request being loaded is cleared when it covers the read's slots
+     - Murphi ``arbiter_pipeline``; arbiter proofs (formal/arbiter); bench ``windows``
+   * - S5
+     - Ring released from reset while the core is still in reset reloads the core's reset values over software's writes
+     - high u
+     - The reload skips registers written since the ring reset, no update reaches the core ntil it ends, and a core reset before then cancels it and the ring's values are sent
+     - bench ``ring_reset`` and ``resets``
+   * - S6
+     - Whether the decimator holds a table entry is undefined; either reading loses entries or shows a new trigger's data as the old one's
+     - medium
+     - Entries are freed by the two segment readers only; each trigger has a sequence number, which the decimator's start names, and a missing one gives an error record
+     - bench ``decimator``

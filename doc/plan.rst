@@ -1,0 +1,144 @@
+Itri-AMF plan
+=============
+
+Itri-AMF is the acquisition memory front end of an eight-channel oscilloscope ASIC. It collects eight valid-only sample streams from the front end into 256-bit rows of an on-chip FIFO, writes the rows into a ring buffer in DDR over a 256-bit AXI4 manager port, and reads them back for the measurement engine, host DMA and the display on three 256-bit AXI4-Stream outputs. Software programs it over a daisy-chained register ring. What is seen at the ports and registers is specified in doc/interface.rst. This page gives the units, clocks, floorplan and budgets, and derives the main sizes.
+
+The block is built flat, as one level named ``amf``, in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its targets are the specification's limits in signoff/amf.limits.toml.
+
+Units
+-----
+
+=================== ================================ =========================================================================== =================
+Unit                Module                           Job                                                                         Cells (estimate)
+=================== ================================ =========================================================================== =================
+Lane writer, 8      ``amf_lane_writer``              Registers its lane at the pins, stores the marks, writes its own macro      8 x 350
+SRAM wrapper, 8     ``amf_sram``                     One 512x32 macro; port 0 writes, port 1 reads                               macro
+FIFO control        ``amf_fifo_ctrl``                Complete rows, fill level, overflow per word index, start and stop          600
+Drain               ``amf_drain``                    Reads complete rows, carries them south, writes 16-row bursts, counts B     2,500
+Port                ``amf_axi_port``                 AW and AR issue, W buffer, R return steered by RID                          4,000
+Arbiter             ``amf_arbiter``                  One address grant a cycle                                                   600
+Trigger table       ``amf_seg_table``                ``SEG_ENTRIES`` entries of trigger row, counts and sequence number          2,800
+Segment reader, 2   ``amf_seg_reader``               Window fetch, channel compaction, ``meas`` and ``host`` streams             2 x 4,500
+Decimator           ``amf_decimator``                Minimum and maximum per display column, ``disp`` stream                     4,500
+Ring node           ``amf_ring_node``                ``ring_clk`` domain: frames, control registers, status snapshots            2,000
+Core registers      ``amf_regs``                     Core side of the register crossing                                          1,800
+Wrappers            ``amf_clock_gate`` and others    Clock gate, synchronizer and reset synchronizer behind one interface each   300
+=================== ================================ =========================================================================== =================
+
+The estimates add up to about 31,000 cells before scan and repair. The first synthesis counts them, and ``SEG_ENTRIES`` is then set within 8 to 24 to come nearest the planned 34,000 cells. The size check allows 1.5 times the specification's locked size of 68,000 cells.
+
+Clocks, resets and modes
+------------------------
+
+=========== ================================================= ======== ========
+Clock       Source                                            func     shift
+=========== ================================================= ======== ========
+clk         ``clk`` pin, the DDR controller's user clock      12.0 ns  40 ns
+ring_clk    ``ring_clk`` pin, asynchronous to ``clk``         40 ns    40 ns
+=========== ================================================= ======== ========
+
+Uncertainty is 0.36 ns for setup and 0.05 ns for hold in both modes. Timing is signed off at ss_100C_1v60 with maximum RC, tt_025C_1v80, and ff_n40C_1v95 with minimum RC, with 5% on-chip variation and 10% on the macros, which have only a typical view. Hold is met at every corner.
+
+The only crossings are between ``clk`` and ``ring_clk``: the held control bus with its toggle, the status snapshot handshake and the reload of control values, inside ``amf_ring_node`` and ``amf_regs``. Every crossing goes through ``amf_sync`` or is data held stable under a synchronized qualifier, and its delay is bounded at 12 ns in the constraints.
+
+Both resets assert asynchronously and release through ``amf_reset_sync``. ``rst_n`` is also the AXI interface reset, shared with the DDR controller, so a core reset clears both ends of every burst. Every VALID and READY that the block drives comes from a flop that is 0 in reset. The behaviour of each reset alone is given in doc/interface.rst.
+
+Every flop is a scan flop. There are 16 chains: 15 in the ``clk`` domain and one of its own for the ``ring_clk`` domain, so no chain crosses clocks, and no chain ends on a synchronizer's first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``amf_clock_gate``, with the test enable on ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are 1, and the tester drives both clocks at 25 MHz. With ``test_mode`` at 1 the reset synchronizers pass the reset pin straight through.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The macro is 683.1 um by 416.54 um, and rotated by 90 degrees it stands 416.54 um wide and 683.1 um tall. Eight of them cover 2.276 mm2. With about 0.4 mm2 of cells, a starting utilization of 40% gives a core of about 6.7 mm2, which at 3:1 is about 4,480 um by 1,496 um (550 rows of 2.72 um).
+
+============================ =================== ==========================================================
+Item                         Size                Derivation
+============================ =================== ==========================================================
+Core                         4,480 x 1,496 um    (2.276 + 0.40) mm2 / 0.40, at 3:1
+North band                   60 um               Lane writers and the north pins' input registers
+Macro strip height           683.1 um            One rotated macro
+South band                   about 753 um        1,496 - 60 - 683.1
+Macro strip width            about 3,872 um      8 x 416.54 + 9 channels of 60 um
+East region                  about 608 um        4,480 - 3,872
+Southern 4%                  59.84 um (22 rows)  0.04 x 1,496 = 59.84, rounded up to whole rows
+============================ =================== ==========================================================
+
+The first synthesis fixes the cell area, and the flow derives the core from it and the macros.
+
+Macro strip
+~~~~~~~~~~~
+
+One row of eight macros runs along the north side below the north band, from the west end. Alternate pairs are mirrored, so the write ports of macros 0 and 1 face the channel between them, the read ports of macros 1 and 2 face the next channel, and so on. The outer read ports of macros 0 and 7 get channels of their own at both ends of the strip, so that every ``dout1`` pin has a channel within reach of its capture flops. ``dout1`` allows 0.028 pF, which a capture flop within about 150 um meets. Lane writers sit in the write channels and the band above, and the drain's address and capture registers in the read channels. Soft blockages keep other logic out of the channels.
+
+South band, east region and west end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row bus runs from the read channels south and east under the strip to the port logic. The AXI pins sit on the south edge at about 60% of the width, with W to the west of R, and the arbiter and the AW and AR registers sit beside them. The R pipeline runs east to the readers. The east region holds the trigger table, the segment readers, the decimator and the output registers at the east pins. The west end holds the ring node, the core registers and the reset synchronizers, beside the west pins.
+
+Pins
+~~~~
+
+============ ============================================== =====================================
+Edge         Pins                                           Placement
+============ ============================================== =====================================
+North        ``acq_*``                                      Lane i above its write channel
+South        ``m_axi_*``, ``clk``, ``rst_n``                About 60% of the width, W west of R
+East         ``meas_*``, ``host_*``, ``disp_*``             Above the southern 4%
+West         ``ring_*``, ``scan_*``, ``test_mode``          Above the southern 4%
+============ ============================================== =====================================
+
+Power grid
+~~~~~~~~~~
+
+Power uses met1 rails, met4 straps running north-south and met5 straps running east-west. The met5 pattern is laid out from the north edge and stops above the southern 4%, whose rows are fed over met4, so that every strap keeps its place in the reduced revision. The macros' met4 supply bars run east-west once rotated, and wide met5 straps lie over them. The supply pins are the met5 strap ends on the east and west edges and the met4 strap ends on the north edge. The sign-off drop analysis is fed at those pins alone.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin sits among the AXI pins on the south edge. From a root buffer above the southern 4%, a trunk runs to the die's centre, and a tree of matched branches on met3 and met4, with double width and spacing, fans out to taps in every region. Each branch is padded so that every tap sees the insertion delay of the longest one. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its channel. Registers on port paths must arrive within 300 ps of the mean at every corner, so the flow reports each tap's arrival at ss, tt and ff before it builds the leaf trees. ``ring_clk`` has a small tree in the west end.
+
+A plain tree from the pin would not meet the 300 ps bound. From a root at 2,690 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
+
+Budgets
+-------
+
+=============================== ======================================================================================================
+Path                            Budget
+=============================== ======================================================================================================
+Core register to register       12.0 ns less 0.36 ns uncertainty, 5% variation and 0.18 ns for the scan mux: about 10.9 ns
+North pin to first flop         12.0 - 4.8 - 0.36 = 6.84 ns before derate and setup
+South pin to flop, flop to pin  12.0 - 5.4 - 0.36 = 6.24 ns
+East pin to flop, flop to pin   12.0 - 6.6 - 0.36 = 5.04 ns
+Ring pin to flop, flop to pin   40 - 16 - 0.36 = 23.64 ns
+Macro ``dout1`` to capture      12.0 - 6.0 (falling edge) - 0.45 - 0.36 - setup: about 5 ns
+Arbitration loop                One cycle: watermark and registered backlogs to grant and the cleared request
+Pin to FIFO write               3 cycles planned (pin register, mark, macro capture), 4 allowed
+Crossings                       12 ns maximum delay, clock latency ignored
+=============================== ======================================================================================================
+
+Clock skew
+~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so registers on port paths must arrive within 300 ps of that mean at every corner. The branch padding above holds the taps together, and the leaf trees below each tap add at most about 100 ps of spread.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of 1.8 V, 54 mV, on each rail at the typical corner. Each macro is taken at 8 mW over its own Liberty power (about 4.6 mW with both clocks running), about 12.6 mW, or 101 mW for the eight. The drop is worst over the middle of the strip, far from the east and west feeds, so the north edge is fed through the met4 strap ends as well, and wide met5 straps lie over the macros' supply bars.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization counts cells, taps and macros over the core. The base starts at 40%, and taps, the clock tree and repair add some points. The reduced revision keeps the netlist and loses the southern 22 rows (59.84 um) of the core, so its utilization is the base's divided by 0.96: about 44% at 42% in the base, against the limit of 48%.
+
+Reduced revision
+----------------
+
+The reduced revision is placed and routed from the base's scan-inserted netlist, unchanged, in an outline whose south edge rises by 59.84 um. North, east and west pins stay at their base positions, which lie above the southern 4%, and south pins move north with the edge and keep their order and x positions. Pins are compared with the north-west corner held fixed.
+
+Verification
+------------
+
+The reference model (tb/amf_model.sv) and the self-checking testbench (tb/amf_tb.sv) are written from doc/interface.rst. The testbench has at most twelve runs under 40 seconds together. Its ``workload`` run offers a word on every lane every second cycle while all three readers keep requests pending, and prints ``FIGURE acq_cycles_per_row`` and ``FIGURE acq_lost_words``, which the specification bounds at 2.0 and 0. The ordering rules are model-checked in Murphi (doc/ordering_model.rst), and formal proofs cover the lane writers with a symbolic lane index and the arbiter's single grant.
