@@ -346,6 +346,132 @@ module amf #(
 
 
   // Drain, port and arbiter
+  logic         drain_req;
+  logic         drain_grant;
+  logic         aw_free;
+  logic         ar_free;
+  logic [31:0]  aw_addr;
+  logic [3:0]   aw_len;
+  logic         w_push;
+  logic [255:0] w_row;
+  logic         w_last;
+  logic         w_pop;
+  logic         b_done;
+  logic         drain_idle;
+  logic         port_idle;
+  logic         axi_error;
+  logic         read_side_idle;
+
+  amf_drain u_drain (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .acq_start       (acq_start),
+    .acq_stopped     (acq_stopped),
+    .wr_row          (wr_row),
+    .ring_base       (cfg.ring_base),
+    .ring_rows       (cfg.ring_rows),
+    .flush_timeout   (cfg.flush_timeout),
+    .fifo_rd_en      (fifo_rd_en),
+    .fifo_rd_addr    (fifo_rd_addr),
+    .fifo_rd_data    (fifo_rd_data),
+    .rd_row          (rd_row),
+    .read_busy       (read_busy),
+    .read_oldest_row (read_oldest_row),
+    .overlap_grant   (|(req_grant & req_overwrite)),
+    .drain_req       (drain_req),
+    .drain_grant     (drain_grant),
+    .aw_addr         (aw_addr),
+    .aw_len          (aw_len),
+    .aw_pend_valid   (aw_pend_valid),
+    .aw_pend_row     (aw_pend_row),
+    .aw_pend_rows    (aw_pend_rows),
+    .w_push          (w_push),
+    .w_row           (w_row),
+    .w_last          (w_last),
+    .w_pop           (w_pop),
+    .b_done          (b_done),
+    .aw_end_row      (aw_end_row),
+    .ack_row         (ack_row),
+    .drain_idle      (drain_idle)
+  );
+
+  amf_axi_port u_port (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .m_axi_awaddr    (m_axi_awaddr),
+    .m_axi_awlen     (m_axi_awlen),
+    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awready   (m_axi_awready),
+    .m_axi_wdata     (m_axi_wdata),
+    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wready    (m_axi_wready),
+    .m_axi_bresp     (m_axi_bresp),
+    .m_axi_bvalid    (m_axi_bvalid),
+    .m_axi_bready    (m_axi_bready),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .drain_grant     (drain_grant),
+    .aw_addr         (aw_addr),
+    .aw_len          (aw_len),
+    .req_grant       (req_grant),
+    .req_addr        (req_addr),
+    .req_rows        (req_rows),
+    .aw_free         (aw_free),
+    .ar_free         (ar_free),
+    .w_push          (w_push),
+    .w_row           (w_row),
+    .w_last          (w_last),
+    .w_pop           (w_pop),
+    .b_done          (b_done),
+    .ret_valid       (ret_valid),
+    .ret_data        (ret_data),
+    .status_clear    (status_clear),
+    .axi_error       (axi_error),
+    .port_idle       (port_idle)
+  );
+
+  amf_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .fill            (fill),
+    .watermark       (cfg.watermark),
+    .drain_req       (drain_req),
+    .aw_free         (aw_free),
+    .ar_free         (ar_free),
+    .req_valid       (req_valid),
+    .req_backlog     (req_backlog),
+    .req_wait_drain  (req_wait_drain),
+    .req_overwrite   (req_overwrite),
+    .drain_grant     (drain_grant),
+    .req_grant       (req_grant),
+    .req_clear       (req_clear)
+  );
+
+  // Fixed AXI fields
+  assign m_axi_awid = 2'd0;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'd1;
+  assign m_axi_wstrb = '1;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'd1;
+
+  // DDR side of the read status
+  // read_side_idle is driven with the trigger table and readers below.
+  assign read_status.ack_row = ack_row;
+  assign read_status.axi_error = axi_error;
+  assign read_status.idle = drain_idle & port_idle & read_side_idle;
 
   // Trigger table and readers
 
