@@ -474,5 +474,201 @@ module amf #(
   assign read_status.idle = drain_idle & port_idle & read_side_idle;
 
   // Trigger table and readers
+  logic [1:0]       entry_valid;
+  logic [1:0][4:0]  entry_index;
+  logic [1:0][31:0] entry_row;
+  logic [1:0]       entry_sample;
+  logic [1:0][15:0] entry_pre;
+  logic [1:0]       entry_pre_cut;
+  logic [1:0][15:0] entry_post;
+  logic [1:0][7:0]  entry_seq;
+  logic [1:0]       entry_close;
+  logic             lookup_start;
+  logic [7:0]       lookup_seq;
+  logic             lookup_done;
+  logic             lookup_found;
+  logic [31:0]      lookup_row;
+  logic             row_wrapped;
+  logic [2:0]       reader_idle;
+
+  amf_seg_table #(
+    .ENTRIES (SEG_ENTRIES)
+  ) u_seg_table (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .acq_start        (acq_start),
+    .status_clear     (status_clear),
+    .wr_row           (wr_row),
+    .trig_valid       (trig_valid),
+    .trig_row         (trig_row),
+    .trig_sample      (trig_sample),
+    .pre_rows         (cfg.pre_rows),
+    .post_rows        (cfg.post_rows),
+    .entry_valid      (entry_valid),
+    .entry_index      (entry_index),
+    .entry_row        (entry_row),
+    .entry_sample     (entry_sample),
+    .entry_pre        (entry_pre),
+    .entry_pre_cut    (entry_pre_cut),
+    .entry_post       (entry_post),
+    .entry_seq        (entry_seq),
+    .entry_close      (entry_close),
+    .lookup_start     (lookup_start),
+    .lookup_seq       (lookup_seq),
+    .lookup_done      (lookup_done),
+    .lookup_found     (lookup_found),
+    .lookup_row       (lookup_row),
+    .row_wrapped      (row_wrapped),
+    .table_used       (read_status.table_used),
+    .dropped_triggers (read_status.dropped_triggers),
+    .trigger_dropped  (read_status.trigger_dropped),
+    .last_seq         (read_status.last_seq),
+    .seq_valid        (read_status.seq_valid)
+  );
+
+  amf_seg_reader u_meas (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .acq_start       (acq_start),
+    .acq_stopped     (acq_stopped),
+    .wr_row          (wr_row),
+    .ring_base       (cfg.ring_base),
+    .ring_rows       (cfg.ring_rows),
+    .mask            (cfg.meas_mask),
+    .burst_limit     (cfg.meas_burst),
+    .entry_valid     (entry_valid[0]),
+    .entry_index     (entry_index[0]),
+    .entry_row       (entry_row[0]),
+    .entry_sample    (entry_sample[0]),
+    .entry_pre       (entry_pre[0]),
+    .entry_pre_cut   (entry_pre_cut[0]),
+    .entry_post      (entry_post[0]),
+    .entry_seq       (entry_seq[0]),
+    .entry_close     (entry_close[0]),
+    .ack_row         (ack_row),
+    .aw_end_row      (aw_end_row),
+    .aw_pend_valid   (aw_pend_valid),
+    .aw_pend_row     (aw_pend_row),
+    .aw_pend_rows    (aw_pend_rows),
+    .req_valid       (req_valid[0]),
+    .req_rows        (req_rows[0]),
+    .req_addr        (req_addr[0]),
+    .req_backlog     (req_backlog[0]),
+    .req_overwrite   (req_overwrite[0]),
+    .req_wait_drain  (req_wait_drain[0]),
+    .req_grant       (req_grant[0]),
+    .req_clear       (req_clear[0]),
+    .read_busy       (read_busy[0]),
+    .read_oldest_row (read_oldest_row[0]),
+    .ret_valid       (ret_valid[0]),
+    .ret_data        (ret_data),
+    .tdata           (meas_tdata),
+    .tkeep           (meas_tkeep),
+    .tlast           (meas_tlast),
+    .tuser           (meas_tuser),
+    .tvalid          (meas_tvalid),
+    .tready          (meas_tready),
+    .idle            (reader_idle[0])
+  );
+
+  amf_seg_reader u_host (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .acq_start       (acq_start),
+    .acq_stopped     (acq_stopped),
+    .wr_row          (wr_row),
+    .ring_base       (cfg.ring_base),
+    .ring_rows       (cfg.ring_rows),
+    .mask            (cfg.host_mask),
+    .burst_limit     (cfg.host_burst),
+    .entry_valid     (entry_valid[1]),
+    .entry_index     (entry_index[1]),
+    .entry_row       (entry_row[1]),
+    .entry_sample    (entry_sample[1]),
+    .entry_pre       (entry_pre[1]),
+    .entry_pre_cut   (entry_pre_cut[1]),
+    .entry_post      (entry_post[1]),
+    .entry_seq       (entry_seq[1]),
+    .entry_close     (entry_close[1]),
+    .ack_row         (ack_row),
+    .aw_end_row      (aw_end_row),
+    .aw_pend_valid   (aw_pend_valid),
+    .aw_pend_row     (aw_pend_row),
+    .aw_pend_rows    (aw_pend_rows),
+    .req_valid       (req_valid[1]),
+    .req_rows        (req_rows[1]),
+    .req_addr        (req_addr[1]),
+    .req_backlog     (req_backlog[1]),
+    .req_overwrite   (req_overwrite[1]),
+    .req_wait_drain  (req_wait_drain[1]),
+    .req_grant       (req_grant[1]),
+    .req_clear       (req_clear[1]),
+    .read_busy       (read_busy[1]),
+    .read_oldest_row (read_oldest_row[1]),
+    .ret_valid       (ret_valid[1]),
+    .ret_data        (ret_data),
+    .tdata           (host_tdata),
+    .tkeep           (host_tkeep),
+    .tlast           (host_tlast),
+    .tuser           (host_tuser),
+    .tvalid          (host_tvalid),
+    .tready          (host_tready),
+    .idle            (reader_idle[1])
+  );
+
+  amf_decimator u_disp (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .acq_start       (acq_start),
+    .acq_stopped     (acq_stopped),
+    .wr_row          (wr_row),
+    .ring_base       (cfg.ring_base),
+    .ring_rows       (cfg.ring_rows),
+    .burst_limit     (cfg.disp_burst),
+    .disp_start      (disp_start),
+    .status_clear    (status_clear),
+    .disp_seq        (cfg.disp_seq),
+    .disp_offset     (cfg.disp_offset),
+    .disp_columns    (cfg.disp_columns),
+    .disp_rows       (cfg.disp_rows),
+    .lookup_start    (lookup_start),
+    .lookup_seq      (lookup_seq),
+    .lookup_done     (lookup_done),
+    .lookup_found    (lookup_found),
+    .lookup_row      (lookup_row),
+    .row_wrapped     (row_wrapped),
+    .ack_row         (ack_row),
+    .aw_end_row      (aw_end_row),
+    .aw_pend_valid   (aw_pend_valid),
+    .aw_pend_row     (aw_pend_row),
+    .aw_pend_rows    (aw_pend_rows),
+    .req_valid       (req_valid[2]),
+    .req_rows        (req_rows[2]),
+    .req_addr        (req_addr[2]),
+    .req_backlog     (req_backlog[2]),
+    .req_overwrite   (req_overwrite[2]),
+    .req_wait_drain  (req_wait_drain[2]),
+    .req_grant       (req_grant[2]),
+    .req_clear       (req_clear[2]),
+    .read_busy       (read_busy[2]),
+    .read_oldest_row (read_oldest_row[2]),
+    .ret_valid       (ret_valid[2]),
+    .ret_data        (ret_data),
+    .tdata           (disp_tdata),
+    .tkeep           (disp_tkeep),
+    .tlast           (disp_tlast),
+    .tuser           (disp_tuser),
+    .tvalid          (disp_tvalid),
+    .tready          (disp_tready),
+    .disp_error      (read_status.disp_error),
+    .idle            (reader_idle[2])
+  );
+
+  // Table empty and every reader between windows
+  assign read_side_idle = &reader_idle & (read_status.table_used == '0);
 
 endmodule
