@@ -51,10 +51,11 @@ cells:
 # the antenna check, and Liberty without the 0.04 ns slew limit, which no
 # cell meets, named for each corner
 VIEWS := $(BUILD)/views/$(MACRO).lef $(foreach corner,$(CORNERS),$(BUILD)/views/$(MACRO)_$(corner).lib)
-$(BUILD)/views/$(MACRO).lef: $(KIT)/sky130_sram_macros/lef/$(MACRO).lef Makefile
+.SECONDARY: $(VIEWS)
+$(BUILD)/views/$(MACRO).lef: $(KIT)/sky130_sram_macros/lef/$(MACRO).lef $(call sums,Makefile)
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
-$(BUILD)/views/$(MACRO)_%.lib: $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25C.lib Makefile
+$(BUILD)/views/$(MACRO)_%.lib: $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25C.lib $(call sums,Makefile)
 	@mkdir -p $(dir $@)
 	grep -v 'max_transition *: *0.04 *;' $< | sed '1s/^library *([^)]*)/library ($(MACRO)_$*)/' > $@
 
@@ -62,7 +63,7 @@ $(BUILD)/views/$(MACRO)_%.lib: $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25
 FLOW := flow/settings.tcl flow/open.tcl constraints/func.sdc constraints/common.sdc
 define stage
 $(1): $(BUILD)/$(1).odb
-$(BUILD)/$(1).odb: $(call sums,flow/$(1).tcl $(FLOW) $(2)) $(VIEWS)
+$(BUILD)/$(1).odb: $(call sums,flow/$(1).tcl $(FLOW) $(2) $(VIEWS))
 	@mkdir -p $(BUILD)/logs
 	$(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 endef

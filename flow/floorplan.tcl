@@ -86,17 +86,69 @@ foreach macro $macros {
 # Rows stop short of the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Keep other logic out of the channels and the end channels
+# Channels: between the macros and at both ends of the strip
+set strip [[lindex $macros 0] getBBox]
 set edges [list [$core xMin]]
 foreach macro $macros {
   lappend edges [[$macro getBBox] xMin] [[$macro getBBox] xMax]
 }
 lappend edges [expr {[lindex $edges end] + round($channel * [$tech getDbUnitsPerMicron])}]
-set strip [[lindex $macros 0] getBBox]
+set channels {}
 foreach {west east} $edges {
+  lappend channels [list $west $east]
+}
+
+# Registers that face a macro's ports: those driving its write port or read
+# address, and those capturing its read data
+proc facing_registers {macro pattern} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match $pattern [[$iterm getMTerm] getName]]} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && [[$inst getMaster] isSequential]} { dict set found $inst 1 }
+    }
+  }
+  dict keys $found
+}
+
+# Fence each channel for the registers that face its macro ports, so that the
+# read data reaches its capture flops within the macro's load limit. The fence
+# also keeps all other logic out. A soft blockage, which the placer counts as
+# full, would leave the fenced registers no room.
+set held {}
+set index 0
+foreach macro $macros {
+  set write_channel [expr {$index % 2 ? $index : $index + 1}]
+  set read_channel [expr {$index % 2 ? $index + 1 : $index}]
+  foreach pattern {din0* addr0* csb0 web0 wmask0*} {
+    dict lappend held $write_channel {*}[facing_registers $macro $pattern]
+  }
+  foreach pattern {addr1* csb1 dout1*} {
+    dict lappend held $read_channel {*}[facing_registers $macro $pattern]
+  }
+  incr index
+}
+dict for {index members} $held {
+  lassign [lindex $channels $index] west east
+  set region [odb::dbRegion_create $block "channel_$index"]
+  odb::dbBox_create $region $west [$strip yMin] $east [$strip yMax]
+  $region setRegionType EXCLUSIVE
+  set members [lsort -unique $members]
+  foreach member $members {
+    $region addInst $member
+  }
+  puts "floorplan: channel $index fenced for [llength $members] registers"
+}
+
+# Keep logic out of any channel without a fence
+for {set index 0} {$index < [llength $channels]} {incr index} {
+  if {[dict exists $held $index]} continue
+  lassign [lindex $channels $index] west east
   set blockage [odb::dbBlockage_create $block $west [$strip yMin] $east [$strip yMax]]
   $blockage setSoft
+  puts "floorplan: channel $index blocked"
 }
-puts "floorplan: [expr {[llength $edges] / 2}] channels blocked for placement"
 
 write_db $checkpoint(floorplan)

@@ -19,4 +19,4 @@ report_checks -path_delay max -corner $slow_corner -group_path_count 20 -endpoin
 report_design_area
 
 # Congestion by global routing
-global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/congestion.rpt

@@ -16,8 +16,8 @@ proc port_net {name} {
   return $net
 }
 
-# Swap every flip-flop for its scan twin under the same name, with the scan
-# enable on scan_en and the scan input left for stitching
+# Swap every flip-flop for its scan twin under the same name and region, with
+# the scan enable on scan_en and the scan input left for stitching
 set scan_enable [port_net scan_en]
 set flops {}
 foreach inst [$block getInsts] {
@@ -34,8 +34,10 @@ foreach pair $flops {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set register [odb::dbInst_create $block $twin $name]
+  if {$region ne "NULL"} { $region addInst $register }
   foreach {pin net} $connections {
     [$register findITerm $pin] connect $net
   }

@@ -63,19 +63,38 @@ foreach macro $macros {
   incr index
 }
 
-# Keep-outs: a soft blockage over every channel, each about a channel wide
+# Keep-outs: a fence or a soft blockage over every channel, each about a
+# channel wide, and every fenced register facing a macro
 set edges [list [$core xMin]]
 foreach macro $macros {
   lappend edges [[$macro getBBox] xMin] [[$macro getBBox] xMax]
 }
 lappend edges [expr {[lindex $edges end] + round($channel * [$tech getDbUnitsPerMicron])}]
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { lappend keep_outs [$blockage getBBox] }
+}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    lappend keep_outs {*}[$region getBoundaries]
+    foreach member [$region getRegionInsts] {
+      set facing 0
+      foreach iterm [$member getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+          if {[[[$other getInst] getMaster] isBlock]} { set facing 1 }
+        }
+      }
+      if {!$facing} { fail "[$member getName] is fenced in a channel but faces no macro" }
+    }
+  }
+}
 set channels 0
 foreach {west east} $edges {
   set covered 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] <= $west + 1 && [$box xMax] >= $east - 1
-        && [$box yMin] <= [$strip yMin] && [$box yMax] >= [$strip yMax]} {
+  foreach box $keep_outs {
+    if {[$box xMin] <= $west + 1 && [$box xMax] >= $east - 1 && [$box yMin] <= [$strip yMin] && [$box yMax] >= [$strip yMax]} {
       set covered 1
     }
   }

@@ -17,9 +17,9 @@ foreach inst [$block getInsts] {
 }
 
 # Drop the keep-out of one channel
-set blockage [lindex [$block getBlockages] 1]
-odb::dbBlockage_destroy $blockage
-puts "damage: one channel keep-out removed"
+set region [lindex [$block getRegions] 1]
+puts "damage: keep-out [$region getName] removed"
+odb::dbRegion_destroy $region
 
 # Move scan_en into the southern share of the west edge
 set bpin [lindex [[$block findBTerm scan_en] getBPins] 0]
