@@ -83,8 +83,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Resets
 # rst_n and ring_rst_n assert asynchronously and are released through
-# synchronizers, so they have no clock. Bound their trees to one core period,
-# and leave removal to the synchronizers.
+# synchronizers. Each is timed from its own clock at the pin, bounded to one
+# core period instead of its clock's, and left to its synchronizer for removal.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
