@@ -83,7 +83,7 @@ report: $(BUILD)/placed.odb
 # Picture of the placed design
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 
 # Floorplan and scan targets of the placed design, and of a damaged copy,
 # which the check must refuse
