@@ -107,7 +107,8 @@ proc facing_registers {macro pattern} {
     if {$net eq "NULL" || ![string match $pattern [[$iterm getMTerm] getName]]} continue
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$inst ne $macro && [[$inst getMaster] isSequential]} { dict set found $inst 1 }
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock]} { dict set found $inst 1 }
     }
   }
   dict keys $found

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set stage_input $checkpoint(taps)
 source flow/open.tcl
+set core [$block getCoreArea]
 
 # Net of a port, made if the netlist left the port open
 proc port_net {name} {
@@ -45,6 +46,63 @@ foreach pair $flops {
   lappend registers $register
 }
 puts "scan: [llength $registers] flip-flops swapped for scan flip-flops"
+
+# Fix each capture flip-flop of a macro's read data beside its pin, at the
+# first free sites of the pin's row, because the macro's load limit on the
+# read data allows only a short wire
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fixed 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $fifo_macro} continue
+  set body [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {![[$flop getMaster] isSequential] || [[$flop getMaster] isBlock]} continue
+      set pin [$iterm getBBox]
+      set west [expr {[$pin xMin] <= [$body xMin]}]
+      set width [[$flop getMaster] getWidth]
+      set y [expr {[$body yMin] + (([$pin yMin] - [$body yMin]) / $row_height) * $row_height}]
+      set step [expr {$west ? -$site_width : $site_width}]
+      set x [expr {$west ? [$body xMin] - round($macro_halo * 1000) - $width : [$body xMax] + round($macro_halo * 1000)}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      for {set tries 0} {$tries < 100} {incr tries; incr x $step} {
+        set clear 0
+        foreach span [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+          if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+            set clear 1
+            set orient [lindex $span 2]
+          }
+        }
+        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+          if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set clear 0 }
+        }
+        if {$clear} break
+      }
+      if {!$clear} { error "scan: no room beside [$macro getName]/[[$iterm getMTerm] getName]" }
+      $flop setOrient $orient
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      incr fixed
+    }
+  }
+}
+puts "scan: $fixed capture flip-flops fixed beside the macros' read data pins"
 
 # Place roughly, to order the chains by location
 global_placement -density $place_density
