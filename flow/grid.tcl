@@ -42,7 +42,6 @@ add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -off
 # macro. The grid generator keeps only one of two straps this close, so each
 # end feeds one net, and the macro's own supply ring joins its two ends.
 set strip [[lindex $macros 0] getBBox]
-set middle [expr {([$strip yMin] + [$strip yMax]) / 2}]
 set bars {}
 foreach iterm [[lindex $macros 0] getITerms] {
   set net [$iterm getNet]

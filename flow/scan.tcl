@@ -78,7 +78,7 @@ foreach macro [$block getInsts] {
       set width [[$flop getMaster] getWidth]
       set y [expr {[$body yMin] + (([$pin yMin] - [$body yMin]) / $row_height) * $row_height}]
       set step [expr {$west ? -$site_width : $site_width}]
-      set x [expr {$west ? [$body xMin] - round($macro_halo * 1000) - $width : [$body xMax] + round($macro_halo * 1000)}]
+      set x [expr {$west ? [$body xMin] - round($macro_halo * [$tech getDbUnitsPerMicron]) - $width : [$body xMax] + round($macro_halo * [$tech getDbUnitsPerMicron])}]
       set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
       for {set tries 0} {$tries < 100} {incr tries; incr x $step} {
         set clear 0

@@ -28,7 +28,8 @@ set layer [$box getTechLayer]
 set width [$box getDX]
 set height [$box getDY]
 odb::dbBox_destroy $box
-odb::dbBox_create $bpin $layer 0 1000 $width [expr {1000 + $height}]
+set y [ord::microns_to_dbu 1.0]
+odb::dbBox_create $bpin $layer 0 $y $width [expr {$y + $height}]
 puts "damage: scan_en moved to y = 1 um"
 
 # Cut one scan chain
