@@ -89,7 +89,7 @@ Port           Dir   Width Description
 PREFIX_tdata   out   256
 PREFIX_tkeep   out   32    Valid bytes; bit k covers byte k (bits 8k+7:8k)
 PREFIX_tlast   out   1     Ends a window, a span or an error record
-PREFIX_tuser   out   32    See the stream formats below; constant across a window or span
+PREFIX_tuser   out   32    See the stream formats below; constant across a window except CUT
 PREFIX_tvalid  out   1
 PREFIX_tready  in    1
 ============== ===== ===== ===================================================================
@@ -265,7 +265,7 @@ A reader's mask (READ_MASK) selects channels. For each row of the window, the re
 Cut windows
 ~~~~~~~~~~~
 
-A reader ends a window early when its next row to request is no longer readable: overwritten (an AW for that row one lap later has been issued) or beyond the last complete row of a stopped acquisition. It sends all words of the rows it has requested, after every read already granted has returned, and sets CUT on the window. The beat with ``tlast`` then carries the last words, or has ``tkeep`` all zero if no word is left to send.
+A reader ends a window early when its next row to request is no longer readable: overwritten (an AW for that row one lap later has been issued) or beyond the last complete row of a stopped acquisition. It sends all words of the rows it has requested, after every read already granted has returned, and sets CUT on the beat that carries ``tlast``. CUT is 0 on the window's other beats, since the cut is known only at the end. The beat with ``tlast`` then carries the last words, or has ``tkeep`` all zero if no word is left to send.
 
 Freeing entries
 ~~~~~~~~~~~~~~~
