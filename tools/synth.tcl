@@ -1,6 +1,6 @@
 # Synthesis of amf
-#   gatesyn tools/synth.tcl NETLIST STAGES SEG_ENTRIES RTL...
 
+# Netlist, stages folder, table size and RTL files
 lassign $argv netlist stages seg_entries
 set sources [lrange $argv 3 end]
 set kit $env(PDK_ROOT)/sky130A/libs.ref
