@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build/amf
-SEG_ENTRIES ?= 16
+SEG_ENTRIES ?= 8
 export BUILD
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref

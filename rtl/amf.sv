@@ -1,6 +1,6 @@
 // Acquisition memory front end
 module amf #(
-  parameter int SEG_ENTRIES = 16
+  parameter int SEG_ENTRIES = 8
 ) (
   // Clocks, resets and test
   input  logic         clk,
