@@ -30,7 +30,7 @@ $(BUILD)/seg_entries.txt: FORCE
 	@echo $(SEG_ENTRIES) | cmp -s - $@ || echo $(SEG_ENTRIES) > $@
 
 .PHONY: synth floorplan pins grid taps scan global place report picture cells \
-	check-floorplan check-floorplan-bad ci ci-place equiv clean
+	check-floorplan check-floorplan-bad ci ci-place equiv bench early clean
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -96,10 +96,18 @@ check-floorplan-bad: $(BUILD)/placed.odb
 # Continuous integration: the flow through global placement, held to its
 # constraints, macros and supplies, to the floorplan and scan targets, and
 # proved equal to the RTL
-ci: ci-place equiv
+ci: bench ci-place equiv early
 	CHECKPOINT=$(BUILD)/global.odb $(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_global.log
 ci-place: $(BUILD)/global.odb
 	$(LAYOUT) flow/check_global.tcl 2>&1 | tee $(BUILD)/logs/check_global.log
+
+# Sign-off's checks of the RTL and bench, and of the constraints and taps on
+# the globally placed design
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	signoff run signoff/amf.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
+early: $(BUILD)/global.odb
+	signoff run signoff/amf.toml -j $(THREADS) --early $(BUILD)/global.def --out build/signoff/early
 
 # Equivalence of the last netlist of that flow with the RTL
 EQUIV := $(BUILD)/equivalence
