@@ -120,3 +120,4 @@ equiv: $(BUILD)/global.odb
 
 clean:
 	rm -rf $(BUILD)
+include flow/finish.mk

@@ -1,0 +1,140 @@
+# Delay stages ahead of the clock taps
+
+# Arrival of clk at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Put one more delay cell at the head of a tap's delay stage
+proc lengthen_pad {pad} {
+  global pad_chain_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $pad_chain_cell]
+  set input [$pad findITerm A]
+  set feed [$input getNet]
+  set kept [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  set name [$pad getName]_[incr ::pad_serial]
+  set cell [odb::dbInst_create $block $master $name]
+  lassign [$pad getLocation] x y
+  $cell setLocation [expr {$x - [$master getWidth]}] $y
+  $cell setPlacementStatus PLACED
+  $pad setPlacementStatus PLACED
+  $input disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm X] connect [odb::dbNet_create $block $name]
+  $input connect [[$cell findITerm X] getNet]
+  foreach object [list $cell [[$cell findITerm X] getNet]] { $object setDoNotTouch 1 }
+  $feed setDoNotTouch $kept
+  if {[$feed getNonDefaultRule] ne "NULL"} { [[$cell findITerm X] getNet] setNonDefaultRule [$feed getNonDefaultRule] }
+  return $cell
+}
+
+# Size the delay stage ahead of every tap so that each tap's pin (its input
+# before the leaf trees, its output after), plus the tap's own offset (the
+# latency of its leaf tree, once built), arrives with the latest one at the
+# slow corner. The latest is the tap that is latest even
+# with its fastest stage. A stage that falls short even with its slowest cell
+# is lengthened first. Every stage is then tried with every pad cell and
+# keeps the one nearest that target, twice, because a stage loads its
+# neighbours. Each entry of the list is a tap, its delay stage and its offset.
+proc tune_pads {entries pin} {
+  global pad_cells pad_reach_cell slow_corner pad_tolerance
+  set masters [lmap name $pad_cells {[ord::get_db] findMaster $name}]
+  set ::pad_pin $pin
+  proc time_at {tap offset} {
+    expr {[clock_arrival [get_pins [$tap getName]/$::pad_pin] $::slow_corner] + $offset}
+  }
+  foreach entry $entries { [lindex $entry 1] setDoNotTouch 0 }
+  if {![info exists ::pad_serial]} {
+    set ::pad_serial 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^clk_pad_\d+_(\d+)$} [$inst getName] -> serial]} { set ::pad_serial [expr {max($::pad_serial, $serial)}] }
+    }
+  }
+
+  # Target
+  set earliest {}
+  foreach entry $entries {
+    lassign $entry tap pad offset
+    $pad swapMaster [lindex $masters 0]
+    lappend earliest [time_at $tap $offset]
+  }
+  set target [tcl::mathfunc::max {*}$earliest]
+
+  # Stages that fall short, so that the cell of each stage need not be a
+  # slow one, whose steps are coarse
+  set added 0
+  set reach [[ord::get_db] findMaster $pad_reach_cell]
+  foreach entry $entries {
+    lassign $entry tap pad offset
+    $pad swapMaster $reach
+    while {[time_at $tap $offset] < $target - $pad_tolerance} {
+      lengthen_pad $pad
+      incr added
+    }
+  }
+
+  # Cell of each stage
+  foreach pass {1 2} {
+    set times {}
+    foreach entry $entries {
+      lassign $entry tap pad offset
+      set chosen [$pad getMaster]
+      foreach master $masters {
+        $pad swapMaster $master
+        dict set times [$tap getName] [$master getName] [time_at $tap $offset]
+      }
+      $pad swapMaster $chosen
+    }
+    foreach entry $entries {
+      lassign $entry tap pad offset
+      set tries [dict get $times [$tap getName]]
+      set best [lindex [lsort -real -index 1 [lmap {name time} $tries {list $name [expr {abs($time - $target)}]}]] 0 0]
+      $pad swapMaster [[ord::get_db] findMaster $best]
+    }
+  }
+  foreach entry $entries {
+    lassign $entry tap pad offset
+    $pad setDoNotTouch 1
+    $pad setPlacementStatus PLACED
+  }
+  set misses [lmap entry $entries {
+    lassign $entry tap pad offset
+    set miss [expr {[time_at $tap $offset] - $target}]
+    puts [format "pads: %s %s %+.3f ns" [$tap getName] [[$pad getMaster] getName] $miss]
+    set miss
+  }]
+  puts [format "pads: target %.3f ns at %s, %d cells added, taps from %+.3f to %+.3f ns of it" \
+    $target $slow_corner $added [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+}
+
+# Clock pins of the registers below a net, through buffers, inverters and
+# clock gates; macros and the gates themselves are left out
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set gate [$inst findITerm GCLK]
+      if {$gate ne "NULL"} {
+        lappend nets [$gate getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $iterm
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}

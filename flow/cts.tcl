@@ -1,0 +1,96 @@
+# Leaf clock trees and repair
+
+source flow/settings.tcl
+source flow/finish_settings.tcl
+set stage_input $checkpoint(trunk)
+source flow/open.tcl
+source flow/clock_pads.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Taps, and the clock gates behind them and behind the ring clock
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clk_tap_* [$inst getName]]} { lappend taps $inst }
+}
+set roots [concat [lmap tap $taps {[$tap findITerm X] getNet}] [list [[$block findBTerm ring_clk] getNet]]]
+set gates {}
+set queue $roots
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm GCLK]
+    if {$output eq "NULL" || [$iterm isOutputSignal]} continue
+    lappend gates [$iterm getInst]
+    lappend queue [$output getNet]
+  }
+}
+puts "cts: [llength $taps] taps, [llength $gates] clock gates"
+
+# Give every clock gate the strongest drive, because each one heads a tree
+# of up to a few hundred registers across a region
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach gate $gates { $gate swapMaster $gate_master }
+
+# Build the trees behind the gates first, so that the trees of the taps and
+# of the ring clock see their latency and balance against it
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
+  -buf_list $leaf_buffers -max_skew $leaf_max_skew -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] \
+  -buf_list $leaf_buffers -max_skew $leaf_max_skew -apply_ndr none
+set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Even out the taps once more, now with the latency of each leaf tree: its
+# registers' mean arrival behind the tap's output
+foreach round {1 2} {
+  set entries {}
+  foreach tap $taps {
+    set pins [registers_below [[$tap findITerm X] getNet]]
+    if {![llength $pins]} continue
+    set output [clock_arrival [get_pins [$tap getName]/X] $slow_corner]
+    set times [lmap iterm $pins {
+      clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
+    }]
+    set leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $output}]
+    puts [format "cts: %s %5d registers, from %.3f to %.3f ns, leaf latency %.3f ns" [$tap getName] \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $leaf]
+    lappend entries [list $tap [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]] $leaf]
+  }
+  tune_pads $entries X
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# Time the built tree: port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair slew and load, then setup and hold at the slow and fast corners
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner [list $slow_corner $fast_corner] {
+  puts "cts: worst paths at $corner"
+  report_checks -path_delay min_max -scene $corner -format end -group_path_count 1
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew}
+report_design_area
+
+write_db $checkpoint(cts)

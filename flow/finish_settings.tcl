@@ -1,0 +1,49 @@
+# Settings of the clock tree, routing and finishing stages
+
+# Revision: base, or reduced with the south edge raised
+set variant [expr {[info exists env(VARIANT)] ? $env(VARIANT) : "base"}]
+set run $build/$variant
+file mkdir $run
+set placed_input [expr {$variant eq "base" ? $checkpoint(placed) : "$run/placed.odb"}]
+foreach stage {trunk cts groute route eco final} {
+  set checkpoint($stage) $run/$stage.odb
+}
+set fast_corner ff_n40C_1v95
+
+# Clock trunk and branches: splits of the core down to the tap regions, the
+# longer side first, so that 32 regions of about 600 by 400 um remain
+set tree_levels 5
+set tree_buffer ${cell_lib}__clkbuf_16
+set tree_margin 8.0
+set trunk_step 500.0
+set tree_rule clock_trunk
+set tree_layers met3:met4
+
+# Delay stage ahead of each tap, sized to even out the taps
+set pad_cells [lmap name {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2
+  clkdlybuf4s15_1 clkdlybuf4s18_2 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s25_1 dlygate4sd1_1
+  dlygate4sd2_1 clkdlybuf4s50_2 clkdlybuf4s50_1 dlygate4sd3_1} {string cat ${cell_lib}__ $name}]
+set pad_chain_cell ${cell_lib}__clkdlybuf4s15_2
+set pad_reach_cell ${cell_lib}__clkdlybuf4s25_1
+set pad_tolerance 0.030
+set tap_spread_limit 0.300
+
+# Leaf trees below the taps
+set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]
+set leaf_max_skew 0.150
+set clock_gate_cell ${cell_lib}__sdlclkp_4
+
+# Repair after the tree
+set setup_margin 0.05
+set hold_margin 0.10
+set slew_margin 20
+set cap_margin 10
+
+# Global routing: capacity kept back on the lower layers
+set layer_adjustments {met1 0.30 met2 0.15 met3 0.05 met4 0.05 met5 0.0}
+set diode_cell ${cell_lib}__diode_2
+
+# Finishing
+set decap_cells [list ${cell_lib}__decap_12 ${cell_lib}__decap_8 ${cell_lib}__decap_6 \
+  ${cell_lib}__decap_4 ${cell_lib}__decap_3]
+set fill_cells [list ${cell_lib}__fill_2 ${cell_lib}__fill_1]

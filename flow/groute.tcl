@@ -1,0 +1,45 @@
+# Global routing and antenna repair
+
+source flow/settings.tcl
+source flow/finish_settings.tcl
+set stage_input $checkpoint(cts)
+source flow/open.tcl
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Capacity held back on the lower layers, which the cells' pins crowd
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+
+# Route, and repair timing on the routes' parasitics
+global_route -congestion_iterations 100 -congestion_report_file $run/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_iterations 100 -congestion_report_file $run/congestion.rpt -verbose
+
+# Diodes where a long wire would charge a gate, with a margin below the
+# rule, because later repairs reroute some nets again
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $run/groute_antennas.rpt
+
+# Report
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner [list $slow_corner $fast_corner] {
+  puts "groute: worst paths at $corner"
+  report_checks -path_delay min_max -scene $corner -format end -group_path_count 1
+}
+report_design_area
+
+write_db $checkpoint(groute)

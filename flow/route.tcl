@@ -1,0 +1,14 @@
+# Detailed routing
+
+source flow/settings.tcl
+source flow/finish_settings.tcl
+set stage_input $checkpoint(groute)
+source flow/open.tcl
+set ::clock_tree_built 1
+read_sdc $sdc
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $run/route_drc.rpt -verbose 1
+check_antennas -report_file $run/route_antennas.rpt
+
+write_db $checkpoint(route)
