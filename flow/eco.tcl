@@ -43,6 +43,12 @@ check_placement
 global_route -end_incremental
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 detailed_route -output_drc $run/eco_drc.rpt -verbose 1
-check_antennas -report_file $run/eco_antennas.rpt
+for {set round 1} {$round <= 3 && [check_antennas -report_file $run/eco_antennas.rpt]} {incr round} {
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $run/eco_drc.rpt -verbose 1
+}
+if {[check_antennas -report_file $run/eco_antennas.rpt]} {
+  error "eco: antenna violations left, see $run/eco_antennas.rpt"
+}
 
 write_db $checkpoint(eco)

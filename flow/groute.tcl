@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/finish_settings.tcl
 set stage_input $checkpoint(cts)
 source flow/open.tcl
+source flow/clock_pads.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -20,7 +21,25 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Even out the taps again on the routes, whose clock wires come out longer
+# in the east half than the placement foretold
+set entries {}
+foreach tap [$block getInsts] {
+  if {![string match clk_tap_* [$tap getName]]} continue
+  set pins [registers_below [[$tap findITerm X] getNet]]
+  if {![llength $pins]} continue
+  set times [lmap iterm $pins {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
+  }]
+  set leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins [$tap getName]/X] $slow_corner]}]
+  lappend entries [list $tap [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]] $leaf]
+}
+tune_pads $entries X
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $run/congestion.rpt -verbose
 

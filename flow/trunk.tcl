@@ -13,6 +13,15 @@ set south_reserve [expr {int(ceil($south_share * [$die dy] / double($row_height)
 set margin [expr {round($tree_margin * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 
+# Open the channels: their fences and blockages have served placement, and
+# the tree's cells and the repairs' buffers now need room in them too. Left
+# in place, they push the trees of the channels' registers round the strip.
+set fences [$block getRegions]
+foreach region $fences { odb::dbRegion_destroy $region }
+set blockages [$block getBlockages]
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+puts "trunk: [llength $fences] channel fences and [llength $blockages] blockages dropped"
+
 # Keep-outs for tree cells: the macros with their halo and a margin
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -63,13 +72,37 @@ proc tree_buffer {name master x y} {
   [$inst findITerm X] connect [odb::dbNet_create $block $name]
   return $inst
 }
-proc drive {from to} {
-  [$to findITerm A] connect [[$from findITerm X] getNet]
-}
 proc center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+proc drive {from to} {
+  [$to findITerm A] connect [[$from findITerm X] getNet]
+}
+
+# Move each clock gate to the middle of its registers, so that the gate, its
+# tap and the tree behind it lie in one region. The placer leaves some gates
+# across the macro strip from their registers, and their trees then run
+# round the strip.
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set middle [expr {[llength $xs] / 2}]
+  lassign [legal_point [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr moved
+}
+puts "trunk: $moved clock gates moved to their registers"
 
 # Take the sinks off the clock port's net
 set clock_net [[$block findBTerm clk] getNet]
