@@ -77,3 +77,81 @@ input_ns = [0.0, 16.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+# Supply feeds: the met5 strap ends on the east and west edges and the met4
+# strap ends on the north edge, where the chip's grid meets the block. Both
+# revisions keep them in place.
+[power]
+sources.VDD = [
+  ["met5", 1.000, 80.000], ["met5", 4804.620, 80.000], ["met5", 1.000, 134.400], ["met5", 4804.620, 134.400],
+  ["met5", 1.000, 188.800], ["met5", 4804.620, 188.800], ["met5", 1.000, 243.200], ["met5", 4804.620, 243.200],
+  ["met5", 1.000, 297.600], ["met5", 4804.620, 297.600], ["met5", 1.000, 352.000], ["met5", 4804.620, 352.000],
+  ["met5", 1.000, 406.400], ["met5", 4804.620, 406.400], ["met5", 1.000, 460.800], ["met5", 4804.620, 460.800],
+  ["met5", 1.000, 515.200], ["met5", 4804.620, 515.200], ["met5", 1.000, 569.600], ["met5", 4804.620, 569.600],
+  ["met5", 1.000, 624.000], ["met5", 4804.620, 624.000], ["met5", 1.000, 678.400], ["met5", 4804.620, 678.400],
+  ["met5", 1.000, 732.800], ["met5", 4804.620, 732.800], ["met5", 1.000, 787.200], ["met5", 4804.620, 787.200],
+  ["met5", 1.000, 896.000], ["met5", 4804.620, 896.000], ["met5", 1.000, 950.400], ["met5", 4804.620, 950.400],
+  ["met5", 1.000, 1004.800], ["met5", 4804.620, 1004.800], ["met5", 1.000, 1059.200], ["met5", 4804.620, 1059.200],
+  ["met5", 1.000, 1113.600], ["met5", 4804.620, 1113.600], ["met5", 1.000, 1168.000], ["met5", 4804.620, 1168.000],
+  ["met5", 1.000, 1222.400], ["met5", 4804.620, 1222.400], ["met5", 1.000, 1276.800], ["met5", 4804.620, 1276.800],
+  ["met5", 1.000, 1331.200], ["met5", 4804.620, 1331.200], ["met5", 1.000, 1385.600], ["met5", 4804.620, 1385.600],
+  ["met5", 1.000, 1440.000], ["met5", 4804.620, 1440.000], ["met5", 1.000, 1494.400], ["met5", 4804.620, 1494.400],
+  ["met5", 1.000, 1548.800], ["met5", 4804.620, 1548.800], ["met5", 1.000, 1521.260], ["met5", 4804.620, 1521.260],
+  ["met4", 4789.820, 1601.080], ["met4", 4730.250, 1601.080], ["met4", 4670.680, 1601.080], ["met4", 4611.110, 1601.080],
+  ["met4", 4551.540, 1601.080], ["met4", 4491.970, 1601.080], ["met4", 4432.400, 1601.080], ["met4", 4372.830, 1601.080],
+  ["met4", 4313.260, 1601.080], ["met4", 4253.690, 1601.080], ["met4", 4194.120, 1601.080], ["met4", 4134.550, 1601.080],
+  ["met4", 4074.980, 1601.080], ["met4", 4015.410, 1601.080], ["met4", 3955.840, 1601.080], ["met4", 3896.270, 1601.080],
+  ["met4", 3836.700, 1601.080], ["met4", 3777.130, 1601.080], ["met4", 3717.560, 1601.080], ["met4", 3657.990, 1601.080],
+  ["met4", 3598.420, 1601.080], ["met4", 3538.850, 1601.080], ["met4", 3479.280, 1601.080], ["met4", 3419.710, 1601.080],
+  ["met4", 3360.140, 1601.080], ["met4", 3300.570, 1601.080], ["met4", 3241.000, 1601.080], ["met4", 3181.430, 1601.080],
+  ["met4", 3121.860, 1601.080], ["met4", 3062.290, 1601.080], ["met4", 3002.720, 1601.080], ["met4", 2943.150, 1601.080],
+  ["met4", 2883.580, 1601.080], ["met4", 2824.010, 1601.080], ["met4", 2764.440, 1601.080], ["met4", 2704.870, 1601.080],
+  ["met4", 2645.300, 1601.080], ["met4", 2585.730, 1601.080], ["met4", 2526.160, 1601.080], ["met4", 2466.590, 1601.080],
+  ["met4", 2407.020, 1601.080], ["met4", 2347.450, 1601.080], ["met4", 2287.880, 1601.080], ["met4", 2228.310, 1601.080],
+  ["met4", 2168.740, 1601.080], ["met4", 2109.170, 1601.080], ["met4", 2049.600, 1601.080], ["met4", 1990.030, 1601.080],
+  ["met4", 1930.460, 1601.080], ["met4", 1870.890, 1601.080], ["met4", 1811.320, 1601.080], ["met4", 1751.750, 1601.080],
+  ["met4", 1692.180, 1601.080], ["met4", 1632.610, 1601.080], ["met4", 1573.040, 1601.080], ["met4", 1513.470, 1601.080],
+  ["met4", 1453.900, 1601.080], ["met4", 1394.330, 1601.080], ["met4", 1334.760, 1601.080], ["met4", 1275.190, 1601.080],
+  ["met4", 1215.620, 1601.080], ["met4", 1156.050, 1601.080], ["met4", 1096.480, 1601.080], ["met4", 1036.910, 1601.080],
+  ["met4", 977.340, 1601.080], ["met4", 917.770, 1601.080], ["met4", 858.200, 1601.080], ["met4", 798.630, 1601.080],
+  ["met4", 739.060, 1601.080], ["met4", 679.490, 1601.080], ["met4", 619.920, 1601.080], ["met4", 560.350, 1601.080],
+  ["met4", 500.780, 1601.080], ["met4", 441.210, 1601.080], ["met4", 381.640, 1601.080], ["met4", 322.070, 1601.080],
+  ["met4", 262.500, 1601.080], ["met4", 202.930, 1601.080], ["met4", 143.360, 1601.080], ["met4", 83.790, 1601.080],
+  ["met4", 24.220, 1601.080],
+]
+sources.VSS = [
+  ["met5", 1.000, 107.200], ["met5", 4804.620, 107.200], ["met5", 1.000, 161.600], ["met5", 4804.620, 161.600],
+  ["met5", 1.000, 216.000], ["met5", 4804.620, 216.000], ["met5", 1.000, 270.400], ["met5", 4804.620, 270.400],
+  ["met5", 1.000, 324.800], ["met5", 4804.620, 324.800], ["met5", 1.000, 379.200], ["met5", 4804.620, 379.200],
+  ["met5", 1.000, 433.600], ["met5", 4804.620, 433.600], ["met5", 1.000, 488.000], ["met5", 4804.620, 488.000],
+  ["met5", 1.000, 542.400], ["met5", 4804.620, 542.400], ["met5", 1.000, 596.800], ["met5", 4804.620, 596.800],
+  ["met5", 1.000, 651.200], ["met5", 4804.620, 651.200], ["met5", 1.000, 705.600], ["met5", 4804.620, 705.600],
+  ["met5", 1.000, 760.000], ["met5", 4804.620, 760.000], ["met5", 1.000, 814.400], ["met5", 4804.620, 814.400],
+  ["met5", 1.000, 868.800], ["met5", 4804.620, 868.800], ["met5", 1.000, 923.200], ["met5", 4804.620, 923.200],
+  ["met5", 1.000, 977.600], ["met5", 4804.620, 977.600], ["met5", 1.000, 1032.000], ["met5", 4804.620, 1032.000],
+  ["met5", 1.000, 1086.400], ["met5", 4804.620, 1086.400], ["met5", 1.000, 1140.800], ["met5", 4804.620, 1140.800],
+  ["met5", 1.000, 1195.200], ["met5", 4804.620, 1195.200], ["met5", 1.000, 1249.600], ["met5", 4804.620, 1249.600],
+  ["met5", 1.000, 1304.000], ["met5", 4804.620, 1304.000], ["met5", 1.000, 1358.400], ["met5", 4804.620, 1358.400],
+  ["met5", 1.000, 1412.800], ["met5", 4804.620, 1412.800], ["met5", 1.000, 1467.200], ["met5", 4804.620, 1467.200],
+  ["met5", 1.000, 1576.000], ["met5", 4804.620, 1576.000], ["met5", 1.000, 846.020], ["met5", 4804.620, 846.020],
+  ["met4", 4760.035, 1601.080], ["met4", 4700.465, 1601.080], ["met4", 4640.895, 1601.080], ["met4", 4581.325, 1601.080],
+  ["met4", 4521.755, 1601.080], ["met4", 4462.185, 1601.080], ["met4", 4402.615, 1601.080], ["met4", 4343.045, 1601.080],
+  ["met4", 4283.475, 1601.080], ["met4", 4223.905, 1601.080], ["met4", 4164.335, 1601.080], ["met4", 4104.765, 1601.080],
+  ["met4", 4045.195, 1601.080], ["met4", 3985.625, 1601.080], ["met4", 3926.055, 1601.080], ["met4", 3866.485, 1601.080],
+  ["met4", 3806.915, 1601.080], ["met4", 3747.345, 1601.080], ["met4", 3687.775, 1601.080], ["met4", 3628.205, 1601.080],
+  ["met4", 3568.635, 1601.080], ["met4", 3509.065, 1601.080], ["met4", 3449.495, 1601.080], ["met4", 3389.925, 1601.080],
+  ["met4", 3330.355, 1601.080], ["met4", 3270.785, 1601.080], ["met4", 3211.215, 1601.080], ["met4", 3151.645, 1601.080],
+  ["met4", 3092.075, 1601.080], ["met4", 3032.505, 1601.080], ["met4", 2972.935, 1601.080], ["met4", 2913.365, 1601.080],
+  ["met4", 2853.795, 1601.080], ["met4", 2794.225, 1601.080], ["met4", 2734.655, 1601.080], ["met4", 2675.085, 1601.080],
+  ["met4", 2615.515, 1601.080], ["met4", 2555.945, 1601.080], ["met4", 2496.375, 1601.080], ["met4", 2436.805, 1601.080],
+  ["met4", 2377.235, 1601.080], ["met4", 2317.665, 1601.080], ["met4", 2258.095, 1601.080], ["met4", 2198.525, 1601.080],
+  ["met4", 2138.955, 1601.080], ["met4", 2079.385, 1601.080], ["met4", 2019.815, 1601.080], ["met4", 1960.245, 1601.080],
+  ["met4", 1900.675, 1601.080], ["met4", 1841.105, 1601.080], ["met4", 1781.535, 1601.080], ["met4", 1721.965, 1601.080],
+  ["met4", 1662.395, 1601.080], ["met4", 1602.825, 1601.080], ["met4", 1543.255, 1601.080], ["met4", 1483.685, 1601.080],
+  ["met4", 1424.115, 1601.080], ["met4", 1364.545, 1601.080], ["met4", 1304.975, 1601.080], ["met4", 1245.405, 1601.080],
+  ["met4", 1185.835, 1601.080], ["met4", 1126.265, 1601.080], ["met4", 1066.695, 1601.080], ["met4", 1007.125, 1601.080],
+  ["met4", 947.555, 1601.080], ["met4", 887.985, 1601.080], ["met4", 828.415, 1601.080], ["met4", 768.845, 1601.080],
+  ["met4", 709.275, 1601.080], ["met4", 649.705, 1601.080], ["met4", 590.135, 1601.080], ["met4", 530.565, 1601.080],
+  ["met4", 470.995, 1601.080], ["met4", 411.425, 1601.080], ["met4", 351.855, 1601.080], ["met4", 292.285, 1601.080],
+  ["met4", 232.715, 1601.080], ["met4", 173.145, 1601.080], ["met4", 113.575, 1601.080], ["met4", 54.005, 1601.080],
+]
