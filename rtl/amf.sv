@@ -146,7 +146,6 @@ module amf #(
   logic                       any_front;
   logic                       fifo_room;
   logic [31:0]                decisions;
-  logic [23:0]                lane_delay;
   logic [2:0]                 trigger_lane;
   logic                       lane_align;
   logic [8:0]                 align_slot;
@@ -218,7 +217,7 @@ module amf #(
       .any_front      (any_front),
       .room           (fifo_room),
       .decisions      (decisions),
-      .lane_delay     (lane_delay),
+      .lane_delay     (cfg.lane_delay),
       .trigger_lane   (trigger_lane),
       .skew_limit     (cfg.skew_limit),
       .align          (lane_align),
@@ -248,6 +247,7 @@ module amf #(
   amf_fifo_ctrl u_fifo_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cfg             (cfg),
     .status_clear    (status_clear),
     .rd_row          (rd_row),
@@ -265,7 +265,6 @@ module amf #(
     .any_front       (any_front),
     .room            (fifo_room),
     .decisions       (decisions),
-    .lane_delay      (lane_delay),
     .trigger_lane    (trigger_lane),
     .align           (lane_align),
     .align_slot      (align_slot),

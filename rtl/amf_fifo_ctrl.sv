@@ -4,6 +4,7 @@ module amf_fifo_ctrl
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Control values and status actions
   input  config_t          cfg,
@@ -29,7 +30,6 @@ module amf_fifo_ctrl
   output logic             any_front,
   output logic             room,
   output logic [31:0]      decisions,
-  output logic [23:0]      lane_delay,
   output logic [2:0]       trigger_lane,
   output logic             align,
   output logic [8:0]       align_slot,
@@ -73,6 +73,10 @@ module amf_fifo_ctrl
   logic        refuse;
 
   logic [31:0] wr_next;
+  logic        row_clk;
+  logic        overflow_clk;
+  logic        trig_clk;
+  logic        trig_found;
   logic [7:0]  lane_passed;
   logic        complete;
   logic [9:0]  fill_keep;
@@ -166,13 +170,11 @@ module amf_fifo_ctrl
     end
   end
 
-  // Latch the lane timing at the start
+  // Latch the trigger lane at the start; each lane takes its own delay with the clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_delay <= 24'd0;
       trigger_lane <= 3'd0;
     end else if (begin_acq) begin
-      lane_delay <= cfg.lane_delay;
       trigger_lane <= cfg.trigger_lane;
     end
   end
@@ -208,12 +210,10 @@ module amf_fifo_ctrl
       alloc_row <= 10'd0;
       room <= 1'b1;
       decisions <= 32'd0;
-      overflow_rows <= 32'd0;
     end else if (acq_start) begin
       front_index <= 5'd0;
       alloc_row <= 10'd0;
       room <= 1'b1;
-      overflow_rows <= 32'd0;
     end else begin
       if (any_front) begin
         front_index <= front_index + 5'd1;
@@ -225,9 +225,24 @@ module amf_fifo_ctrl
       end else begin
         room <= !room_keep[9];
       end
-      if (refuse) begin
-        overflow_rows <= overflow_rows + 32'd1;
-      end
+    end
+  end
+
+  // Count refused indexes
+  amf_clock_gate u_overflow_gate (
+    .clk       (clk),
+    .enable    (refuse | acq_start),
+    .scan_en   (scan_en),
+    .gated_clk (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_rows <= 32'd0;
+    end else if (acq_start) begin
+      overflow_rows <= 32'd0;
+    end else begin
+      overflow_rows <= overflow_rows + 32'd1;
     end
   end
 
@@ -240,16 +255,22 @@ module amf_fifo_ctrl
 
   assign complete = &lane_passed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign wr_next = wr_row + 32'd1;
+
+  amf_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (complete | acq_start),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_row <= 32'd0;
-      wr_next <= 32'd1;
     end else if (acq_start) begin
       wr_row <= 32'd0;
-      wr_next <= 32'd1;
-    end else if (complete) begin
+    end else begin
       wr_row <= wr_next;
-      wr_next <= wr_next + 32'd1;
     end
   end
 
@@ -282,17 +303,30 @@ module amf_fifo_ctrl
 
   assign passing_marks = (trig_we && trig_slot == wr_row[4:0]) ? trig_marks : mark_store[wr_row[4:0]];
 
+  assign trig_found = complete & (|passing_marks);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_valid <= 1'b0;
+    end else begin
+      trig_valid <= trig_found;
+    end
+  end
+
+  amf_clock_gate u_trig_gate (
+    .clk       (clk),
+    .enable    (trig_found),
+    .scan_en   (scan_en),
+    .gated_clk (trig_clk)
+  );
+
+  always_ff @(posedge trig_clk or negedge rst_n) begin
+    if (!rst_n) begin
       trig_row <= 32'd0;
       trig_sample <= 1'b0;
     end else begin
-      trig_valid <= complete & (|passing_marks);
-      if (complete && (|passing_marks)) begin
-        trig_row <= wr_row;
-        trig_sample <= !passing_marks[0];
-      end
+      trig_row <= wr_row;
+      trig_sample <= !passing_marks[0];
     end
   end
 

@@ -42,6 +42,7 @@ module amf_lane_writer #(
   logic        word_clk;
 
   logic [2:0]  delay;
+  logic        no_delay;
   logic        active;
   logic        waiting;
   logic [2:0]  wait_left;
@@ -85,11 +86,19 @@ module amf_lane_writer #(
     mem_write_data <= {word_mark[1], word_high, word_mark[0], word_low};
   end
 
-  // Select this lane's lag behind the trigger lane
-  assign delay = (trigger_lane == 3'(LANE)) ? 3'd0 : lane_delay[3*LANE +: 3];
+  // Keep this lane's lag behind the trigger lane from the start of each acquisition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= 3'd0;
+      no_delay <= 1'b1;
+    end else if (clear) begin
+      delay <= (trigger_lane == 3'(LANE)) ? 3'd0 : lane_delay[3*LANE +: 3];
+      no_delay <= (trigger_lane == 3'(LANE)) || (lane_delay[3*LANE +: 3] == 3'd0);
+    end
+  end
 
   // Begin at the start word, or after the lane's delay
-  assign begin_now = start_now & (delay == 3'd0);
+  assign begin_now = start_now & no_delay;
   assign due = waiting & (wait_left == 3'd0);
   assign take = word_valid & capture & (active | due | begin_now);
 
@@ -112,8 +121,8 @@ module amf_lane_writer #(
       waiting <= 1'b0;
       wait_left <= 3'd0;
     end else if (start_now) begin
-      active <= (delay == 3'd0);
-      waiting <= (delay != 3'd0);
+      active <= no_delay;
+      waiting <= !no_delay;
       wait_left <= delay - 3'd1;
     end else if (due) begin
       active <= 1'b1;

@@ -20,7 +20,6 @@ module acq_formal
   logic             any_front;
   logic             room;
   logic [31:0]      decisions;
-  logic [23:0]      lane_delay;
   logic [2:0]       trigger_lane;
   logic             align;
   logic [8:0]       align_slot;
@@ -69,7 +68,7 @@ module acq_formal
       .any_front      (any_front),
       .room           (room),
       .decisions      (decisions),
-      .lane_delay     (lane_delay),
+      .lane_delay     (cfg.lane_delay),
       .trigger_lane   (trigger_lane),
       .skew_limit     (cfg.skew_limit),
       .align          (align),
@@ -95,6 +94,7 @@ module acq_formal
   amf_fifo_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg             (cfg),
     .status_clear    (acq_start),
     .rd_row          (rd_row),
@@ -112,7 +112,6 @@ module acq_formal
     .any_front       (any_front),
     .room            (room),
     .decisions       (decisions),
-    .lane_delay      (lane_delay),
     .trigger_lane    (trigger_lane),
     .align           (align),
     .align_slot      (align_slot),

@@ -28,7 +28,6 @@ module acq_tb;
   logic             any_front;
   logic             room;
   logic [31:0]      decisions;
-  logic [23:0]      lane_delay;
   logic [2:0]       trigger_lane;
   logic             align;
   logic [8:0]       align_slot;
@@ -73,7 +72,7 @@ module acq_tb;
       .any_front      (any_front),
       .room           (room),
       .decisions      (decisions),
-      .lane_delay     (lane_delay),
+      .lane_delay     (cfg.lane_delay),
       .trigger_lane   (trigger_lane),
       .skew_limit     (cfg.skew_limit),
       .align          (align),
@@ -103,6 +102,7 @@ module acq_tb;
   amf_fifo_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg             (cfg),
     .status_clear    (status_clear),
     .rd_row          (rd_row),
@@ -120,7 +120,6 @@ module acq_tb;
     .any_front       (any_front),
     .room            (room),
     .decisions       (decisions),
-    .lane_delay      (lane_delay),
     .trigger_lane    (trigger_lane),
     .align           (align),
     .align_slot      (align_slot),
