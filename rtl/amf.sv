@@ -170,7 +170,7 @@ module amf #(
   logic        core_ack;
   logic        core_ready;
   config_t     core_values;
-  logic [12:0] status_flags;
+  logic [11:0] status_flags;
   logic [31:0] status_write_row;
   logic [31:0] status_ack_row;
   logic [31:0] status_overflow_rows;

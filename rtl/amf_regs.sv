@@ -33,7 +33,7 @@ module amf_regs
   input  read_status_t read_status,
 
   // Status transfer to the ring
-  output logic [12:0]  status_flags,
+  output logic [11:0]  status_flags,
   output logic [31:0]  status_write_row,
   output logic [31:0]  status_ack_row,
   output logic [31:0]  status_overflow_rows,
@@ -280,7 +280,7 @@ module amf_regs
 
   // The status bus has no reset, so that a core reset cannot change it under a capture in the ring
   always_ff @(posedge status_clk) begin
-    status_flags <= {read_status.table_used, 1'b0, read_status.axi_error, acq_stopping,
+    status_flags <= {read_status.table_used, read_status.axi_error, acq_stopping,
                      read_status.disp_error, read_status.trigger_dropped, overflow, lane_fault,
                      acq_running};
     status_write_row <= wr_row;

@@ -24,7 +24,7 @@ module amf_ring_node
   input  config_t      core_values,
 
   // Status transfer from the core
-  input  logic [12:0]  status_flags,
+  input  logic [11:0]  status_flags,
   input  logic [31:0]  status_write_row,
   input  logic [31:0]  status_ack_row,
   input  logic [31:0]  status_overflow_rows,
@@ -99,7 +99,7 @@ module amf_ring_node
   logic        status_sync;
   logic        snapshot_take;
   logic        snapshot_clk;
-  logic [12:0] snap_flags;
+  logic [11:0] snap_flags;
   logic [31:0] snap_write_row;
   logic [31:0] snap_ack_row;
   logic [31:0] snap_overflow_rows;
@@ -211,7 +211,7 @@ module amf_ring_node
       8'h0D: read_value = control.disp_offset;
       8'h0E: read_value = {16'd0, control.disp_columns};
       8'h0F: read_value = {16'd0, control.disp_rows};
-      8'h10: read_value = {19'd0, snap_flags};
+      8'h10: read_value = {19'd0, snap_flags[11:7], 1'b0, snap_flags[6:0]};
       8'h11: read_value = snap_write_row;
       8'h12: read_value = snap_ack_row;
       8'h13: read_value = snap_overflow_rows;
@@ -485,7 +485,7 @@ module amf_ring_node
 
   always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_flags <= 13'd0;
+      snap_flags <= 12'd0;
       snap_write_row <= 32'd0;
       snap_ack_row <= 32'd0;
       snap_overflow_rows <= 32'd0;

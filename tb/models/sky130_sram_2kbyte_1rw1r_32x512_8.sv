@@ -1,5 +1,7 @@
 // Dual-port SRAM macro model
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  inout  wire         vccd1,
+  inout  wire         vssd1,
   input  logic        clk0,
   input  logic        csb0,
   input  logic        web0,

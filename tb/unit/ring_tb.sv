@@ -42,7 +42,7 @@ module ring_tb;
   logic [9:0]  fill = 10'd0;
   read_status_t read_status = '0;
 
-  logic [12:0] status_flags;
+  logic [11:0] status_flags;
   logic [31:0] status_write_row;
   logic [31:0] status_ack_row;
   logic [31:0] status_overflow_rows;
