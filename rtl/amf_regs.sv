@@ -83,14 +83,14 @@ module amf_regs
   logic        staging_clear;
   config_t     normalized;
 
-  logic [3:0]  raw_skew_limit;
-  logic [8:0]  raw_watermark;
-  logic [23:4] raw_ring_rows;
-  logic [3:0]  raw_meas_burst;
-  logic [3:0]  raw_host_burst;
-  logic [3:0]  raw_disp_burst;
-  logic [15:0] raw_flush_timeout;
-  logic [15:0] raw_disp_rows;
+  logic        raw_skew_limit;
+  logic [5:0]  raw_watermark;
+  logic [6:4]  raw_ring_rows;
+  logic [2:0]  raw_meas_burst;
+  logic [2:0]  raw_host_burst;
+  logic [2:0]  raw_disp_burst;
+  logic        raw_flush_timeout;
+  logic        raw_disp_rows;
 
   logic        status_ack_sync;
   logic        status_update;
@@ -197,7 +197,8 @@ module amf_regs
     end
   end
 
-  // Commit the values the core runs on, and keep the written form for the reload
+  // Commit the values the core runs on, and keep the written form of the bits that
+  // normalizing can change, for the reload
   amf_clock_gate u_commit_gate (
     .clk       (clk),
     .enable    (commit),
@@ -208,37 +209,37 @@ module amf_regs
   always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg <= CONTROL_RESET;
-      raw_skew_limit <= CONTROL_RESET.skew_limit;
-      raw_watermark <= CONTROL_RESET.watermark;
-      raw_ring_rows <= CONTROL_RESET.ring_rows;
-      raw_meas_burst <= CONTROL_RESET.meas_burst;
-      raw_host_burst <= CONTROL_RESET.host_burst;
-      raw_disp_burst <= CONTROL_RESET.disp_burst;
-      raw_flush_timeout <= CONTROL_RESET.flush_timeout;
-      raw_disp_rows <= CONTROL_RESET.disp_rows;
+      raw_skew_limit <= CONTROL_RESET.skew_limit[0];
+      raw_watermark <= CONTROL_RESET.watermark[5:0];
+      raw_ring_rows <= CONTROL_RESET.ring_rows[6:4];
+      raw_meas_burst <= CONTROL_RESET.meas_burst[2:0];
+      raw_host_burst <= CONTROL_RESET.host_burst[2:0];
+      raw_disp_burst <= CONTROL_RESET.disp_burst[2:0];
+      raw_flush_timeout <= CONTROL_RESET.flush_timeout[0];
+      raw_disp_rows <= CONTROL_RESET.disp_rows[0];
     end else begin
       cfg <= normalized;
-      raw_skew_limit <= staging.skew_limit;
-      raw_watermark <= staging.watermark;
-      raw_ring_rows <= staging.ring_rows;
-      raw_meas_burst <= staging.meas_burst;
-      raw_host_burst <= staging.host_burst;
-      raw_disp_burst <= staging.disp_burst;
-      raw_flush_timeout <= staging.flush_timeout;
-      raw_disp_rows <= staging.disp_rows;
+      raw_skew_limit <= staging.skew_limit[0];
+      raw_watermark <= staging.watermark[5:0];
+      raw_ring_rows <= staging.ring_rows[6:4];
+      raw_meas_burst <= staging.meas_burst[2:0];
+      raw_host_burst <= staging.host_burst[2:0];
+      raw_disp_burst <= staging.disp_burst[2:0];
+      raw_flush_timeout <= staging.flush_timeout[0];
+      raw_disp_rows <= staging.disp_rows[0];
     end
   end
 
   always_comb begin
     core_values = cfg;
-    core_values.skew_limit = raw_skew_limit;
-    core_values.watermark = raw_watermark;
-    core_values.ring_rows = raw_ring_rows;
-    core_values.meas_burst = raw_meas_burst;
-    core_values.host_burst = raw_host_burst;
-    core_values.disp_burst = raw_disp_burst;
-    core_values.flush_timeout = raw_flush_timeout;
-    core_values.disp_rows = raw_disp_rows;
+    core_values.skew_limit[0] = raw_skew_limit;
+    core_values.watermark[5:0] = raw_watermark;
+    core_values.ring_rows[6:4] = raw_ring_rows;
+    core_values.meas_burst[2:0] = raw_meas_burst;
+    core_values.host_burst[2:0] = raw_host_burst;
+    core_values.disp_burst[2:0] = raw_disp_burst;
+    core_values.flush_timeout[0] = raw_flush_timeout;
+    core_values.disp_rows[0] = raw_disp_rows;
   end
 
   // Deliver the actions once, with the transfer that carried them
