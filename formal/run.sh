@@ -31,7 +31,13 @@ verdict() {
   grep -o 'DONE ([A-Z]*' "$1/logfile.txt" 2> /dev/null | sed 's/DONE (//'
 }
 
-for property in latency marks complete aligned; do
+# Run the properties named on the command line, or all of them
+properties=("$@")
+if [ "${#properties[@]}" -eq 0 ]; then
+  properties=(latency marks complete aligned)
+fi
+
+for property in "${properties[@]}"; do
   echo "== $property"
 
   # Prove the property on the design as it is
