@@ -200,7 +200,8 @@ module amf_fifo_ctrl
     end
   end
 
-  // Record the decision for each word index and allocate rows
+  // Record the decision for each word index and allocate rows. Room is judged on the drain's
+  // pointer of the cycle before, so a row freed in this cycle counts from the next.
   assign room_keep = alloc_row - rd_last;
   assign room_next = alloc_row + 10'd1 - rd_last;
 

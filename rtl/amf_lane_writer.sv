@@ -132,7 +132,9 @@ module amf_lane_writer #(
     end
   end
 
-  // Follow the word index against the frontier of all lanes
+  // Follow the word index against the frontier of all lanes. A lane that moves onto the index
+  // decided in this cycle takes the decision from room, because the record holds it only from
+  // the next cycle.
   assign take_decided = any_front & ((at_front & !take) | ((lag == 5'd1) & take));
 
   always_ff @(posedge clk or negedge rst_n) begin
