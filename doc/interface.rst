@@ -135,7 +135,7 @@ A frame whose node address is the block's and whose done flag is 0 is acted on:
 * A read replaces bytes 2 to 5 with the register's value. An address that holds no register reads 0.
 * A write takes bytes 2 to 5 into the register when byte 5 passes. The frame goes on unchanged except for the done flag. Writes to read-only or unused addresses are ignored.
 
-A frame that is addressed elsewhere, or whose done flag is already 1, passes unchanged. A frame that ends early (``ring_in_valid`` falls before byte 5) is passed on as it came and is not acted on. Bytes after the sixth, up to the next idle cycle, pass unchanged.
+A frame that is addressed elsewhere, or whose done flag is already 1, passes unchanged. A write frame that ends early (``ring_in_valid`` falls before byte 5) writes nothing. The node learns of the short frame only when it ends, so the done flag and any read data that have already passed are left as they were sent. Bytes after the sixth, up to the next idle cycle, pass unchanged.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
