@@ -37,19 +37,36 @@ proc lengthen_pad {pad} {
 # Size the delay stage ahead of every tap so that each tap's pin (its input
 # before the leaf trees, its output after), plus the tap's own offset (the
 # latency of its leaf tree, once built), arrives with the latest one at the
-# slow corner. The latest is the tap that is latest even
-# with its fastest stage. A stage that falls short even with its slowest cell
-# is lengthened first. Every stage is then tried with every pad cell and
-# keeps the one nearest that target, twice, because a stage loads its
-# neighbours. Each entry of the list is a tap, its delay stage and its offset.
+# slow corner. Each entry of the list is a tap, its delay stage, its offset
+# and, on a routed layout, the pad cells that fit the stage's place. Without
+# such a list every pad cell may serve, a stage that falls short even with a
+# slow cell is lengthened first, and the latest tap is the one that is
+# latest with its fastest cell. Every stage keeps the cell nearest the
+# target, chosen twice, because a stage loads its neighbours.
 proc tune_pads {entries pin} {
   global pad_cells pad_reach_cell slow_corner pad_tolerance
-  set masters [lmap name $pad_cells {[ord::get_db] findMaster $name}]
+  set all [lmap name $pad_cells {[ord::get_db] findMaster $name}]
   set ::pad_pin $pin
   proc time_at {tap offset} {
     expr {[clock_arrival [get_pins [$tap getName]/$::pad_pin] $::slow_corner] + $offset}
   }
-  foreach entry $entries { [lindex $entry 1] setDoNotTouch 0 }
+  proc candidates {entry} {
+    lassign $entry tap pad offset fitting
+    set times {}
+    set chosen [$pad getMaster]
+    foreach master $fitting {
+      $pad swapMaster $master
+      dict set times [$master getName] [time_at $tap $offset]
+    }
+    $pad swapMaster $chosen
+    return $times
+  }
+  set routed [expr {[llength [lindex $entries 0]] > 3}]
+  set entries [lmap entry $entries {
+    lassign $entry tap pad offset fitting
+    $pad setDoNotTouch 0
+    list $tap $pad $offset [expr {$routed ? $fitting : $all}]
+  }]
   if {![info exists ::pad_serial]} {
     set ::pad_serial 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -61,21 +78,27 @@ proc tune_pads {entries pin} {
   set earliest {}
   foreach entry $entries {
     lassign $entry tap pad offset
-    $pad swapMaster [lindex $masters 0]
-    lappend earliest [time_at $tap $offset]
+    if {$routed} {
+      lappend earliest [tcl::mathfunc::min {*}[dict values [candidates $entry]]]
+    } else {
+      $pad swapMaster [lindex $all 0]
+      lappend earliest [time_at $tap $offset]
+    }
   }
   set target [tcl::mathfunc::max {*}$earliest]
 
   # Stages that fall short, so that the cell of each stage need not be a
   # slow one, whose steps are coarse
   set added 0
-  set reach [[ord::get_db] findMaster $pad_reach_cell]
-  foreach entry $entries {
-    lassign $entry tap pad offset
-    $pad swapMaster $reach
-    while {[time_at $tap $offset] < $target - $pad_tolerance} {
-      lengthen_pad $pad
-      incr added
+  if {!$routed} {
+    set reach [[ord::get_db] findMaster $pad_reach_cell]
+    foreach entry $entries {
+      lassign $entry tap pad offset
+      $pad swapMaster $reach
+      while {[time_at $tap $offset] < $target - $pad_tolerance} {
+        lengthen_pad $pad
+        incr added
+      }
     }
   }
 
@@ -83,13 +106,7 @@ proc tune_pads {entries pin} {
   foreach pass {1 2} {
     set times {}
     foreach entry $entries {
-      lassign $entry tap pad offset
-      set chosen [$pad getMaster]
-      foreach master $masters {
-        $pad swapMaster $master
-        dict set times [$tap getName] [$master getName] [time_at $tap $offset]
-      }
-      $pad swapMaster $chosen
+      dict set times [[lindex $entry 0] getName] [candidates $entry]
     }
     foreach entry $entries {
       lassign $entry tap pad offset
@@ -101,7 +118,7 @@ proc tune_pads {entries pin} {
   foreach entry $entries {
     lassign $entry tap pad offset
     $pad setDoNotTouch 1
-    $pad setPlacementStatus PLACED
+    if {!$routed} { $pad setPlacementStatus PLACED }
   }
   set misses [lmap entry $entries {
     lassign $entry tap pad offset

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/finish_settings.tcl
 set stage_input $checkpoint(route)
 source flow/open.tcl
+source flow/clock_pads.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -21,25 +22,74 @@ set hold [worst_slack min]
 puts [format "eco: routed worst setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 report_checks -path_delay min_max -format end -group_path_count 5
 
-# Keep the routed layout where nothing misses
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: nothing to repair"
-  file copy -force $checkpoint(route) $checkpoint(eco)
-  exit
-}
-
-# Repair the last misses, and route the nets that changed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
-detailed_placement
-check_placement
+
+# Room to the right of each cell in its row, up to the next cell
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [$box xMin]
+}
+set rows [dict map {y starts} $rows { lsort -integer $starts }]
+proc room {inst} {
+  set box [$inst getBBox]
+  set limit [[[ord::get_db_block] getCoreArea] xMax]
+  foreach start [dict get $::rows [$box yMin]] {
+    if {$start > [$box xMin]} { set limit [expr {min($limit, $start)}]; break }
+  }
+  expr {$limit - [$box xMin]}
+}
+
+# Even out the taps on the extracted wires. Each delay stage takes only pad
+# cells that fit its place, so that no other cell moves, and the stages whose
+# cell changes are routed again.
+set entries {}
+set before {}
+foreach tap [$block getInsts] {
+  if {![string match clk_tap_* [$tap getName]]} continue
+  set pins [registers_below [[$tap findITerm X] getNet]]
+  if {![llength $pins]} continue
+  set times [lmap iterm $pins {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
+  }]
+  set leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins [$tap getName]/X] $slow_corner]}]
+  set pad [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]]
+  set space [room $pad]
+  set fitting {}
+  foreach name $pad_cells {
+    set master [[ord::get_db] findMaster $name]
+    if {[$master getWidth] <= $space} { lappend fitting $master }
+  }
+  lappend entries [list $tap $pad $leaf $fitting]
+  dict set before $pad [$pad getMaster]
+}
+tune_pads $entries X
+set changed 0
+dict for {pad master} $before {
+  if {[$pad getMaster] eq $master} continue
+  foreach iterm [list [$pad findITerm A] [$pad findITerm X]] {
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  incr changed
+}
+puts "eco: $changed delay stages changed"
+
+# Repair the last misses
+if {$setup < 0 || $hold < 0} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  check_placement
+}
+
+# Route what changed
 global_route -end_incremental
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 detailed_route -output_drc $run/eco_drc.rpt -verbose 1

@@ -41,12 +41,11 @@ $(BUILD)/$(1)/route_ss_100C_1v60.spef: $(call sums,flow/extract.tcl $(FINISH) $(
 	VARIANT=$(1) STAGE=route $(LAYOUT) flow/extract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/extract.log
 $(eval $(call finish_stage,eco,$(1),$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_ss_100C_1v60.spef))
 $(eval $(call finish_stage,final,$(1),$(BUILD)/$(1)/eco.odb,finish))
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.odb
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py flow/finish.mk
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py flow/finish.mk
 	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|" \
 	  -e "s|layer_map('|layer_map($(FILL_LAYERS)'|" $(KLAYOUT_TECH) > $(BUILD)/$(1)/klayout.lyt
-	$(PIN) $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/klayout.lyt $$< $$@ $(CELL_GDS) 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
-$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/route_picture.tcl
+	$(PIN) $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/klayout.lyt $(BUILD)/$(1)/final.def $$@ $(CELL_GDS) 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/route_picture.tcl
 	VARIANT=$(1) QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(BUILD)/$(1)/logs/picture.log
 $(eval $(call finish_report,clocks,$(1),flow/clock_report.tcl,$(TREE) $(BUILD)/$(1)/final.odb))
 $(eval $(call finish_report,utilization,$(1),flow/utilization.tcl,$(BUILD)/$(1)/final.odb))
@@ -80,9 +79,9 @@ $(eval $(call revision,reduced,$(REDUCED)/placed.odb))
 
 # Pins of the reduced revision against the base, and a moved pin that the
 # comparison must refuse
-check-pins: $(BUILD)/base/final.def $(REDUCED)/final.def
-	tclsh tests/compare_pins.tcl $^ 2>&1 | tee $(REDUCED)/logs/compare_pins.log
-check-pins-bad: $(BUILD)/base/final.def $(REDUCED)/final.def
+check-pins: $(BUILD)/base/final.odb $(REDUCED)/final.odb
+	tclsh tests/compare_pins.tcl $(BUILD)/base/final.def $(REDUCED)/final.def 2>&1 | tee $(REDUCED)/logs/compare_pins.log
+check-pins-bad: $(BUILD)/base/final.odb $(REDUCED)/final.odb
 	tclsh tests/cases/move_pin.tcl $(REDUCED)/final.def $(REDUCED)/moved_pin.def
 	! tclsh tests/compare_pins.tcl $(BUILD)/base/final.def $(REDUCED)/moved_pin.def 2>&1 | tee $(REDUCED)/logs/compare_moved_pin.log
 

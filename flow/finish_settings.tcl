@@ -26,6 +26,7 @@ set pad_cells [lmap name {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybu
 set pad_chain_cell ${cell_lib}__clkdlybuf4s15_2
 set pad_reach_cell ${cell_lib}__clkdlybuf4s25_1
 set pad_tolerance 0.030
+set pad_room 8
 set tap_spread_limit 0.300
 
 # Leaf trees below the taps

@@ -36,6 +36,10 @@ foreach tap [$block getInsts] {
   lappend entries [list $tap [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]] $leaf]
 }
 tune_pads $entries X
+
+# Leave room beside each delay stage, so that the repair of the routed
+# layout can give it any delay cell without moving its neighbours
+set_placement_padding -instances [lmap entry $entries {[lindex $entry 1] getName}] -right $pad_room
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
