@@ -26,7 +26,7 @@ proc lengthen_pad {pad} {
   $pad setPlacementStatus PLACED
   $input disconnect
   [$cell findITerm A] connect $feed
-  [$cell findITerm X] connect [odb::dbNet_create $block $name]
+  [$cell findITerm X] connect [odb::dbNet_create $block ${name}_out]
   $input connect [[$cell findITerm X] getNet]
   foreach object [list $cell [[$cell findITerm X] getNet]] { $object setDoNotTouch 1 }
   $feed setDoNotTouch $kept

@@ -62,14 +62,14 @@ proc legal_point {x y} {
   list $x $y
 }
 
-# Buffer of the tree at a point, driving a new net of the same name
+# Buffer of the tree at a point, driving a new net named after it
 proc tree_buffer {name master x y} {
   set block [ord::get_db_block]
   lassign [legal_point $x $y] x y
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm X] connect [odb::dbNet_create $block $name]
+  [$inst findITerm X] connect [odb::dbNet_create $block ${name}_out]
   return $inst
 }
 proc center {iterm} {
@@ -232,7 +232,7 @@ dict for {path tap} $taps {
   $pad setLocation [expr {$x - [$master getWidth]}] $y
   $pad setPlacementStatus PLACED
   [$pad findITerm A] connect $feed
-  [$pad findITerm X] connect [odb::dbNet_create $block clk_pad_$path]
+  [$pad findITerm X] connect [odb::dbNet_create $block clk_pad_${path}_out]
   $input connect [[$pad findITerm X] getNet]
   dict set pads $tap $pad
   lappend tree_cells $pad

@@ -10,6 +10,7 @@ set tap [lindex [lsort [lmap inst [$block getInsts] {
   expr {[string match clk_tap_* [$inst getName]] ? [$inst getName] : [continue]}
 }]] 0]
 set master [[ord::get_db] findMaster ${cell_lib}__clkdlybuf4s50_1]
+[$block findInst $tap] setDoNotTouch 0
 set input [[$block findInst $tap] findITerm A]
 set feed [$input getNet]
 $feed setDoNotTouch 0
@@ -20,7 +21,7 @@ for {set index 0} {$index < 3} {incr index} {
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $feed
-  set feed [odb::dbNet_create $block late_tap_$index]
+  set feed [odb::dbNet_create $block late_tap_${index}_out]
   [$cell findITerm X] connect $feed
 }
 $input connect $feed
