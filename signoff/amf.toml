@@ -78,6 +78,20 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awburst", "m_axi_awsize", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]",
+  "m_axi_awlen[7]", "m_axi_wstrb", "m_axi_arburst", "m_axi_arsize", "m_axi_arlen[3]", "m_axi_arlen[4]",
+  "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "the AXI4 port writes with ID 0 and every byte strobe set, and issues INCR bursts of 32-byte beats, at most 16 beats for a write and 8 for a read (Itri-AMF interface, section AXI4 manager)"
+
+[[allow]]
+what = "unread_input"
+names = ["acq_data[15]", "acq_data[31]", "acq_data[47]", "acq_data[63]", "acq_data[79]", "acq_data[95]",
+  "acq_data[111]", "acq_data[127]", "acq_data[143]", "acq_data[159]", "acq_data[175]", "acq_data[191]",
+  "acq_data[207]", "acq_data[223]", "acq_data[239]", "acq_data[255]", "m_axi_bid"]
+reason = "bit 15 of every sample container is replaced by its trigger mark, and B responses are not examined because every write carries AWID 0 (Itri-AMF interface, sections Acquisition and AXI4 manager)"
+
 # Supply feeds: the met5 strap ends on the east and west edges and the met4
 # strap ends on the north edge, where the chip's grid meets the block. Both
 # revisions keep them in place.
