@@ -243,7 +243,6 @@ package amf_model_pkg;
 
   class amf_model;
     amf_random rng;
-    int seed;
     bit [29:0] lane_key[LANES];
     bit [29:0] mix_odd;
     bit [29:0] mix_inverse;
@@ -277,7 +276,6 @@ package amf_model_pkg;
     bit stop_requested;
     bit seq_base_known;
     int seq_base;
-    int recorded_known;
     bit epoch_active;
 
     // Window fields that change during an acquisition
@@ -303,7 +301,6 @@ package amf_model_pkg;
     int error_records;
 
     function new(int seed_value);
-      seed = seed_value;
       rng = new(longint'(seed_value) + 1);
       mix_odd = 30'h1F3A_5C6B | 30'h1;
       mix_inverse = mix_odd;

@@ -655,6 +655,8 @@ module amf_tb;
 
   // Check that every VALID and READY of the core is low in reset
   always @(posedge clk) begin
+    if (model != null && cycle >= 2)
+      model.check(scan_out === 16'h0000, $sformatf("scan_out 0x%04h while scan_en is 0", scan_out));
     if (model != null && !rst_n && cycle >= 2) begin
       model.check({m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready} === 5'b0 &&
                   {stream_tvalid[0], stream_tvalid[1], stream_tvalid[2]} === 3'b0,
@@ -939,7 +941,6 @@ module amf_tb;
 
   // Stop, wait for the drain and the readers, and check the totals
   task automatic stop_acquisition(int limit_ring_cycles = 20000);
-    bit [31:0] status;
     model.stop_requested = 1;
     reg_write(REG_CONTROL, shadow[REG_CONTROL] & ~32'h1);
     finish_acquisition(limit_ring_cycles);
@@ -1744,8 +1745,6 @@ module amf_tb;
 
   task automatic test_flush();
     int first;
-    int meas_before;
-    int host_before;
     bit [31:0] value;
     cycle_limit = 400000;
 
@@ -1789,7 +1788,6 @@ module amf_tb;
   // wready: random WREADY stalls under full read traffic, and AXI error responses
 
   task automatic test_wready();
-    bit [31:0] status;
     cycle_limit = 400000;
     w_stall_percent = 40;
     aw_stall_percent = 30;
