@@ -8,24 +8,27 @@ The block is built flat, as one level named ``amf``, in sky130hd with eight ``sk
 Units
 -----
 
-=================== ================================ =========================================================================== =================
-Unit                Module                           Job                                                                         Cells (estimate)
-=================== ================================ =========================================================================== =================
-Lane writer, 8      ``amf_lane_writer``              Registers its lane at the pins, stores the marks, writes its own macro      8 x 350
-SRAM wrapper, 8     ``amf_sram``                     One 512x32 macro; port 0 writes, port 1 reads                               macro
-FIFO control        ``amf_fifo_ctrl``                Complete rows, fill level, overflow per word index, start and stop          600
-Drain               ``amf_drain``                    Reads complete rows, carries them south, writes 16-row bursts, counts B     2,500
-Port                ``amf_axi_port``                 AW and AR issue, W buffer, R return steered by RID                          4,000
-Arbiter             ``amf_arbiter``                  One address grant a cycle                                                   600
-Trigger table       ``amf_seg_table``                ``SEG_ENTRIES`` entries of trigger row, counts and sequence number          2,800
-Segment reader, 2   ``amf_seg_reader``               Window fetch, channel compaction, ``meas`` and ``host`` streams             2 x 4,500
-Decimator           ``amf_decimator``                Minimum and maximum per display column, ``disp`` stream                     4,500
-Ring node           ``amf_ring_node``                ``ring_clk`` domain: frames, control registers, status snapshots            2,000
-Core registers      ``amf_regs``                     Core side of the register crossing                                          1,800
-Wrappers            ``amf_clock_gate`` and others    Clock gate, synchronizer and reset synchronizer behind one interface each   300
-=================== ================================ =========================================================================== =================
+=================== ============================================= =========================================================================== ========= ==========
+Unit                Module                                        Job                                                                         Planned   Synthesis
+=================== ============================================= =========================================================================== ========= ==========
+Lane writer, 8      ``amf_lane_writer``                           Registers its lane at the pins, stores the marks, writes its own macro      8 x 350   8 x 257
+SRAM wrapper, 8     ``amf_sram``                                  One 512x32 macro; port 0 writes, port 1 reads                               macro     macro + 5
+FIFO control        ``amf_fifo_ctrl``                             Complete rows, fill level, overflow per word index, start and stop          600       1,179
+Drain               ``amf_drain``                                 Reads complete rows, carries them south, writes 16-row bursts, counts B     2,500     2,497
+Port                ``amf_axi_port``                              AW and AR issue, W buffer, R return steered by RID                          4,000     3,432
+Arbiter             ``amf_arbiter``                               One address grant a cycle                                                   600       191
+Trigger table       ``amf_seg_table``                             ``SEG_ENTRIES`` entries of trigger row, counts and sequence number          2,800     2,175
+Segment reader, 2   ``amf_seg_reader``                            Window fetch, channel compaction, ``meas`` and ``host`` streams             2 x 4,500 2 x 9,997
+Decimator           ``amf_decimator``                             Minimum and maximum per display column, ``disp`` stream                     4,500     8,413
+Ring node           ``amf_ring_node``                             ``ring_clk`` domain: frames, control registers, status snapshots            2,000     1,824
+Core registers      ``amf_regs``                                  Core side of the register crossing                                          1,800     943
+Wrappers            ``amf_clock_gate``, ``amf_sync``,             Clock gate, synchronizer and reset synchronizer behind one interface each   300       7
+                    ``amf_reset_sync``
+=================== ============================================= =========================================================================== ========= ==========
 
-The estimates add up to about 31,000 cells before scan and repair. The first synthesis counts them, and ``SEG_ENTRIES`` is then set within 8 to 24 to come nearest the planned 34,000 cells. The size check allows 1.5 times the specification's locked size of 68,000 cells.
+The readers and the decimator share four modules of their own: ``amf_read_request`` (the registered request and the ordering rules), ``amf_ring_slot`` (the ring slot of a window's first row), ``amf_read_return`` (the 8-beat return buffer) and ``amf_stream_out`` (the east pin registers). Their cells are counted in the reader and decimator figures, measured on each unit alone at the slow corner with every register kept.
+
+The first synthesis of the whole block gave 44,399 cells with 8 table entries, 46,742 with 16 and 48,262 with 24, against a planned 34,000. The table size moves the total by only about 3,900 cells over its range, so ``SEG_ENTRIES`` is 8, the nearest to the plan, and the planned size is corrected to 44,400 cells. The difference lies in the return buffers (8 beats of 256 bits, about 2,050 flops for each reader and the decimator) and in the windows' 32-bit row arithmetic, which the estimates left out. The specification's locked size is 68,000 cells, and the size check allows 1.5 times that after synthesis.
 
 Clocks, resets and modes
 ------------------------
@@ -51,7 +54,7 @@ Floorplan
 Sizes
 ~~~~~
 
-The macro is 683.1 um by 416.54 um, and rotated by 90 degrees it stands 416.54 um wide and 683.1 um tall. Eight of them cover 2.276 mm2. With about 0.4 mm2 of cells, a starting utilization of 40% gives a core of about 6.7 mm2, which at 3:1 is about 4,480 um by 1,496 um (550 rows of 2.72 um).
+The macro is 683.1 um by 416.54 um, and rotated by 90 degrees it stands 416.54 um wide and 683.1 um tall. Eight of them cover 2.276 mm2. With about 0.4 mm2 of cells, as planned, a starting utilization of 40% gives a core of about 6.7 mm2, which at 3:1 is about 4,480 um by 1,496 um (550 rows of 2.72 um). The corrected cell count makes the core larger, and the flow derives it from the synthesized cell area.
 
 ============================ =================== ==========================================================
 Item                         Size                Derivation
