@@ -39,7 +39,7 @@ First review
      - Overflow per lane pairs lane 0's word k+1 with lane 5's word k; a stopped lane freezes the lowest write pointer
      - high
      - Overflow is decided once per word index and every lane drops exactly the refused indexes; a skew limit flags a lane fault and stops acquisition
-     - bench ``overflow`` and ``skew`` (lane fault)
+     - bench ``overflow`` (overflow under lane skew, then a lane that stops)
    * - L2
      - A core reset after 7 of 16 beats puts the port out of step with the controller; RREADY held high takes R beats in reset
      - high
@@ -112,19 +112,19 @@ Second review
      - A lane fault at row 1,200 with a window to row 1,500: readers wait forever, and lanes stop at unequal pointers
      - high
      - At a stop the last complete row is defined, later words are discarded, pointers are equal again, and open windows and spans end there with ``tlast`` and CUT
-     - bench ``skew`` (lane fault) and ``flush`` (stop)
+     - bench ``overflow`` (lane fault) and ``overwrite`` (stop with windows open)
    * - S4
      - A request registered before a drain grant for the same slots is granted one cycle later, and a reader granted twice puts 16 beats in flight for an 8-beat buffer
      - high
      - A grant clears the winner's request; in a drain grant's cycle, a request being loaded is cleared when its slots are overwritten, and in a reader grant's cycle, the drain's request being loaded is cleared when it covers the read's slots
-     - Murphi ``arbiter_pipeline``; arbiter proofs (formal/arbiter); bench ``windows``
+     - Murphi ``arbiter_pipeline``; arbiter proofs (formal/arbiter); bench ``windows`` (reads trailing the drain closely, with the DDR model's check of every read against the rows it asked for)
    * - S5
      - Ring released from reset while the core is still in reset reloads the core's reset values over software's writes
      - high u
      - The reload skips registers written since the ring reset, no update reaches the core ntil it ends, and a core reset before then cancels it and the ring's values are sent
-     - bench ``ring_reset`` and ``resets``
+     - bench ``ring_reset`` (a write in the first cycle after the ring reset survives the reload) and ``resets`` (both resets in four orders)
    * - S6
      - Whether the decimator holds a table entry is undefined; either reading loses entries or shows a new trigger's data as the old one's
      - medium
      - Entries are freed by the two segment readers only; each trigger has a sequence number, which the decimator's start names, and a missing one gives an error record
-     - bench ``decimator``
+     - bench ``decimator`` (error records for a sequence number never recorded, freed and reused)
