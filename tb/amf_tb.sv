@@ -201,6 +201,7 @@ module amf_tb;
   localparam int MODE_EVERY_SECOND = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_PAIRS = 2;
+  localparam int MODE_EVERY_CYCLE = 3;
 
   always @(posedge clk) begin
     bit make;
@@ -213,6 +214,7 @@ module amf_tb;
         case (generate_mode)
           MODE_EVERY_SECOND: make = !previous_word;
           MODE_RANDOM: make = lane_rng.chance(generate_percent);
+          MODE_EVERY_CYCLE: make = 1;
           default: make = (cycle % 4) < 2;
         endcase
       end
@@ -262,6 +264,7 @@ module amf_tb;
   bit aw_hold = 0;
   bit w_hold = 0;
   bit ar_hold = 0;
+  bit b_hold = 0;
   int read_latency_min = 4;
   int read_latency_max = 14;
   int b_delay_min = 2;
@@ -349,6 +352,11 @@ module amf_tb;
   int ddr_ar_count = 0;
   int ddr_aw_count = 0;
 
+  // Read addresses in the order presented, with each reader's rows since the log was cleared
+  int ar_order[$];
+  int ar_first_slot[4] = '{default: -1};
+  int ar_rows[4] = '{default: 0};
+
   function automatic int slot_of(bit [31:0] address);
     return int'(address >> 5);
   endfunction
@@ -432,6 +440,11 @@ module amf_tb;
                 $sformatf("AR id %0d asks for %0d beats with %0d outstanding, more than its buffer", id, length,
                           read_beats_outstanding[id]));
     read_beats_outstanding[id] += length;
+    ar_order.push_back(id);
+    if (id >= 1 && id <= 3) begin
+      if (ar_first_slot[id] < 0) ar_first_slot[id] = slot_of(address);
+      ar_rows[id] += length;
+    end
     if ((address & 32'hFFF) + 32 * length == 32'h1000) reads_to_page_end++;
     if (address + 32 * length == model.config_now.ring_base() + 32 * model.config_now.ring_rows()) reads_to_ring_end++;
     for (int i = 0; i < length; i++) begin
@@ -533,7 +546,7 @@ module amf_tb;
         end
       end
       if (!bvalid_q || b_fire) begin
-        if (b_queue.size() > 0 && b_queue[0].due <= now) begin
+        if (b_queue.size() > 0 && b_queue[0].due <= now && !b_hold) begin
           bvalid_q <= 1;
           bresp_q <= 2'b00;
           if (bresp_error_once) begin
@@ -1653,6 +1666,7 @@ module amf_tb;
   task automatic test_windows();
     int first;
     int base_seq;
+    int epoch_before;
     cycle_limit = 400000;
 
     $display("windows: pre-trigger count reaching before the start");
@@ -1692,6 +1706,77 @@ module amf_tb;
     stop_acquisition();
     $display("windows: %0d reads ended at a 4 KB page, %0d at the ring's end", reads_to_page_end, reads_to_ring_end);
     model.check(reads_to_page_end > 0 && reads_to_ring_end > 0, "no read was split at a 4 KB page or the ring's end");
+
+    $display("windows: both readers wait on one acknowledgement with more than 65,536 rows left");
+    set_skews(0, 7);
+    configure(32'h0090_0000, 4096, 100, 65535, 8'hFF, 8'hFF);
+    reg_write(REG_BURST_LIMIT, 32'h888);
+    reg_write(REG_FLUSH_TIMEOUT, 20);
+    ready_percent = '{100, 100, 100};
+    epoch_before = model.epoch;
+    start_acquisition();
+    settle();
+    first = sample_ahead(0);
+    mark_at[first + 150] = 2'b01;
+    ar_first_slot = '{default: -1};
+    ar_rows = '{default: 0};
+    fork
+      generate_samples(200);
+    join_none
+    wait_new_acquisition(epoch_before);
+    while (model.acked_rows < 64) @(posedge clk);
+    b_hold = 1;
+    wait (generate_on == 0);
+    wait_rows(160);
+    wait_reads_idle(200);
+    check_tie_at_acknowledgement(100, 65535);
+    clk_cycles(300);
+    stop_acquisition();
+  endtask
+
+  // Wait until no read address has been presented for some cycles and every read has returned
+  task automatic wait_reads_idle(int quiet_cycles);
+    int quiet = 0;
+    int count = ddr_ar_count;
+    while (quiet < quiet_cycles) begin
+      @(posedge clk);
+      if (ddr_ar_count != count || read_beats_outstanding[1] + read_beats_outstanding[2] +
+          read_beats_outstanding[3] != 0) quiet = 0;
+      else quiet++;
+      count = ddr_ar_count;
+    end
+  endtask
+
+  // Both segment readers stand at the acknowledged row of one window. When the held write responses
+  // go out, the reader with the larger backlog must present the first read, meas on a tie.
+  task automatic check_tie_at_acknowledgement(int pre, int post);
+    int window_rows = pre + post + 1;
+    int trigger_row = model.candidate_rows.size() == 1 ? model.candidate_rows[0] : -1;
+    int start_slot = slot_of(model.config_now.ring_base()) + trigger_row - pre;
+    int backlog[2];
+    int expected;
+    longint release_cycle;
+    model.check(trigger_row >= pre, $sformatf("%0d triggers, first at row %0d, for a window of %0d rows before",
+                                              model.candidate_rows.size(), trigger_row, pre));
+    for (int k = 0; k < 2; k++) begin
+      backlog[k] = window_rows - ar_rows[k + 1];
+      model.check(ar_first_slot[k + 1] == start_slot && trigger_row - pre + ar_rows[k + 1] == model.acked_rows,
+                  $sformatf("%s read %0d rows from slot %0d, expected to wait at row %0d from slot %0d",
+                            model.stream_name(k), ar_rows[k + 1], ar_first_slot[k + 1], model.acked_rows,
+                            start_slot));
+    end
+    model.check(backlog[MEAS] > 65536 && backlog[HOST] > 65536,
+                $sformatf("backlogs %0d and %0d are not above 65,536 rows", backlog[MEAS], backlog[HOST]));
+    expected = backlog[MEAS] >= backlog[HOST] ? 1 : 2;
+    $display("windows: backlogs meas %0d, host %0d at row %0d, releasing the write responses", backlog[MEAS],
+             backlog[HOST], model.acked_rows);
+    ar_order.delete();
+    b_hold = 0;
+    release_cycle = cycle;
+    while (ar_order.size() == 0 && cycle - release_cycle < 400) @(posedge clk);
+    model.check(ar_order.size() > 0 && ar_order[0] == expected,
+                $sformatf("first read after the acknowledgement has ARID %0d, expected %0d",
+                          ar_order.size() > 0 ? ar_order[0] : -1, expected));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1701,36 +1786,59 @@ module amf_tb;
     int modes[3] = '{MODE_EVERY_SECOND, MODE_RANDOM, MODE_PAIRS};
     cycle_limit = 400000;
     for (int round = 0; round < 12; round++) begin
-      int trigger_lane = rng.range(0, 7);
-      int order[$] = '{1, 2, 3, 4, 5, 6, 7};
+      int trigger_lane;
       int epoch_before = model.epoch;
-      int next = 0;
-      for (int i = order.size() - 1; i > 0; i--) begin
-        int j = rng.range(0, i);
-        int swap = order[i];
-        order[i] = order[j];
-        order[j] = swap;
-      end
+      bit rotate = round < LANES;
       run_off();
-      for (int lane = 0; lane < LANES; lane++)
-        if (lane == trigger_lane) lane_skew[lane] = 0;
-        else begin
-          lane_skew[lane] = order[next];
-          next++;
+
+      // Rotate the delays in the first eight rounds, so that every lane meets every delay from 0 to 7
+      if (rotate) begin
+        trigger_lane = (LANES - round) % LANES;
+        for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = (lane + round) % LANES;
+      end else begin
+        int order[$] = '{1, 2, 3, 4, 5, 6, 7};
+        int next = 0;
+        trigger_lane = rng.range(0, 7);
+        for (int i = order.size() - 1; i > 0; i--) begin
+          int j = rng.range(0, i);
+          int swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
         end
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane == trigger_lane) lane_skew[lane] = 0;
+          else begin
+            lane_skew[lane] = order[next];
+            next++;
+          end
+      end
       configure(32'h0050_0000 + 32'h0000_8000 * (round % 4), 256, 3, 6, 8'hFF, 8'(rng.range(1, 255)),
               trigger_lane, 8);
       reg_write(REG_FLUSH_TIMEOUT, 20);
       settle();
       $display("skew: round %0d, trigger lane %0d, skews %p", round, trigger_lane, lane_skew);
-      generate_mode = modes[round % 3];
       generate_percent = 45;
       generate_left = -1;
-      generate_on = 1;
-      clk_cycles(rng.range(20, 31));
-      start_acquisition();
-      mark_period = 17;
-      mark_origin = sample_ahead(5);
+
+      // Offer a word in every cycle around a rotated start, so that the word before each lane's
+      // first word arrives one cycle ahead of its delay and must be dropped
+      if (rotate) begin
+        generate_mode = MODE_EVERY_CYCLE;
+        generate_on = 1;
+        clk_cycles(rng.range(2, 9));
+        start_acquisition();
+        mark_period = 17;
+        mark_origin = sample_ahead(5);
+        while (cycle < model.start_before_cycle + 2 * LANES) @(posedge clk);
+        generate_mode = modes[round % 3];
+      end else begin
+        generate_mode = modes[round % 3];
+        generate_on = 1;
+        clk_cycles(rng.range(20, 31));
+        start_acquisition();
+        mark_period = 17;
+        mark_origin = sample_ahead(5);
+      end
       while (model.epoch <= epoch_before) @(posedge clk);
       wait_rows(120);
       mark_period = 0;
