@@ -62,6 +62,7 @@ module amf_tb;
   // Register ring and scan
   logic ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = '0;
+  logic test_mode = 1'b0;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
   logic [15:0] scan_out;
@@ -73,7 +74,7 @@ module amf_tb;
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out),
     .acq_valid(acq_valid),
@@ -165,7 +166,7 @@ module amf_tb;
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
-  // Follow the core reset as the design sees it, two clk edges after rst_n rises
+  // Follow the core reset as the design sees it, two clk edges after rst_n rises, or at once in test mode
   int core_release_edges = 0;
   logic core_out_of_reset;
 
@@ -174,7 +175,7 @@ module amf_tb;
     else if (core_release_edges < 3) core_release_edges <= core_release_edges + 1;
   end
 
-  assign core_out_of_reset = rst_n && core_release_edges >= 3;
+  assign core_out_of_reset = rst_n && core_release_edges >= (test_mode ? 1 : 3);
 
   function automatic void miss(string text);
     if (model != null) model.miss(text);
@@ -1483,6 +1484,20 @@ module amf_tb;
     reg_write(REG_CONTROL, shadow[REG_CONTROL] | 32'h4);
     check_status_bit(ST_DISP_ERROR, 0, "after CLEAR");
 
+    $display("decimator: error records queued behind a held stream");
+    ready_hold[DISP] = 1;
+    for (int i = 0; i < 3; i++) begin
+      disp_start(EXPECT_ERROR, base_seq + 77 + i, 0, 5, 5);
+      clk_cycles(40);
+    end
+    model.check(disp_tlasts == 7 && stream_tvalid[DISP] === 1'b1,
+                $sformatf("disp: %0d records taken, tvalid %b while the stream was held", disp_tlasts - 7,
+                          stream_tvalid[DISP]));
+    ready_hold[DISP] = 0;
+    wait_records(DISP, 10);
+    reg_write(REG_CONTROL, shadow[REG_CONTROL] | 32'h4);
+    check_status_bit(ST_DISP_ERROR, 0, "after CLEAR");
+
     $display("decimator: error records for freed and reused entries");
     reg_write(REG_POST_ROWS, 4);
     settle();
@@ -1492,7 +1507,7 @@ module amf_tb;
     wait_records(MEAS, 2);
     clk_cycles(100);
     disp_start(EXPECT_ERROR, base_seq, 0, 4, 4);
-    wait_records(DISP, 8);
+    wait_records(DISP, 11);
     mark_period = 20;
     mark_origin = sample_ahead(5);
     wait_samples(mark_origin + 20 * 29 + 1);
@@ -1502,7 +1517,7 @@ module amf_tb;
     wait_records(HOST, int'(8'(last - base_seq)) + 1);
     clk_cycles(100);
     disp_start(EXPECT_ERROR, base_seq + 1, 0, 4, 4);
-    wait_records(DISP, 9);
+    wait_records(DISP, 12);
 
     $display("decimator: a span cut by the stop");
     reg_write(REG_POST_ROWS, 3000);
@@ -1572,6 +1587,8 @@ module amf_tb;
     first = sample_ahead(0);
     mark_at[first + 50] = 2'b01;
     run_on();
+    wait_rows(60);
+    disp_start(EXPECT_SPAN, model.seq_base, -10, 300, 60000);
     wait_rows(100);
     stop_at = sample_ahead(20);
     model.stop_requested = 1;
@@ -1854,6 +1871,8 @@ module amf_tb;
   task automatic test_flush();
     int first;
     bit [31:0] value;
+    longint last_sample;
+    longint flush_delay;
     cycle_limit = 400000;
 
     $display("flush: the front end stops inside a group after a trigger");
@@ -1889,6 +1908,20 @@ module amf_tb;
     generate_samples(300, MODE_RANDOM, 8);
     mark_period = 0;
     clk_cycles(1000);
+    stop_acquisition();
+
+    $display("flush: the longest timeout, 65,535 cycles");
+    reg_write(REG_FLUSH_TIMEOUT, 32'hFFFF);
+    start_acquisition();
+    settle();
+    generate_samples(40);
+    wait_rows(32, 2000);
+    last_sample = model.sample_cycle[model.sample_cycle.size() - 1];
+    wait_rows(40, 70000);
+    flush_delay = model.aw_cycle[model.aw_cycle.size() - 1] - last_sample;
+    $display("flush: partial group written %0d cycles after its last word", flush_delay);
+    model.check(flush_delay >= 65535 && flush_delay <= 65535 + 64,
+                $sformatf("partial group written %0d cycles after its last word, timeout 65,535", flush_delay));
     stop_acquisition();
   endtask
 
@@ -1997,6 +2030,20 @@ module amf_tb;
     wait_new_acquisition(epoch_before);
     wait_rows(150);
     clk_cycles(500);
+    mark_period = 0;
+    run_off();
+    clk_cycles(300);
+    stop_acquisition();
+
+    $display("resets: core reset with test_mode bypassing the synchronizers");
+    busy_traffic(6);
+    wait_rows(150);
+    epoch_before = model.epoch;
+    test_mode = 1;
+    core_reset_pulse(reset_length_ns());
+    wait_new_acquisition(epoch_before);
+    wait_rows(100);
+    test_mode = 0;
     mark_period = 0;
     run_off();
     clk_cycles(300);
