@@ -60,7 +60,7 @@ $(BUILD)/views/$(MACRO)_%.lib: $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25
 	grep -v 'max_transition *: *0.04 *;' $< | sed '1s/^library *([^)]*)/library ($(MACRO)_$*)/' > $@
 
 # Layout stages, each from the checkpoint of the one before
-FLOW := flow/settings.tcl flow/open.tcl constraints/func.sdc constraints/common.sdc
+FLOW := flow/settings.tcl flow/open.tcl constraints/flow.sdc constraints/common.sdc
 define stage
 $(1): $(BUILD)/$(1).odb
 $(BUILD)/$(1).odb: $(call sums,flow/$(1).tcl $(FLOW) $(2) $(VIEWS))

@@ -10,4 +10,11 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Resets
+# Hold both resets inactive while the chains shift. With test_mode high the
+# reset pins reach every register's reset directly, and an asserted reset
+# would clear the chains.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 source [file join [file dirname [info script]] common.sdc]

@@ -1,7 +1,7 @@
 # Clock tree, routing and finishing of both revisions
 
 REDUCED := $(BUILD)/reduced
-FINISH := flow/settings.tcl flow/finish_settings.tcl flow/open.tcl constraints/func.sdc constraints/common.sdc
+FINISH := flow/settings.tcl flow/finish_settings.tcl flow/open.tcl constraints/flow.sdc constraints/common.sdc
 TREE := flow/clock_pads.tcl
 PYTHON_EXE ?= python3
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt

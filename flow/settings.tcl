@@ -24,7 +24,7 @@ set rc_rules(ss_100C_1v60) max
 set rc_rules(tt_025C_1v80) nom
 set rc_rules(ff_n40C_1v95) min
 set slow_corner ss_100C_1v60
-set sdc constraints/func.sdc
+set sdc constraints/flow.sdc
 
 # Floorplan
 set utilization 0.40
