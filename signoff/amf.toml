@@ -94,23 +94,24 @@ reason = "bit 15 of every sample container is replaced by its trigger mark, and 
 
 # Supply feeds: the met5 strap ends on the east and west edges and the met4
 # strap ends on the north edge, where the chip's grid meets the block. Both
-# revisions keep them in place.
+# revisions keep them in place. The east feeds sit 5.6 um in from the edge,
+# where the straps end short of the die's edge.
 [power]
 sources.VDD = [
-  ["met5", 1.000, 80.000], ["met5", 4804.620, 80.000], ["met5", 1.000, 134.400], ["met5", 4804.620, 134.400],
-  ["met5", 1.000, 188.800], ["met5", 4804.620, 188.800], ["met5", 1.000, 243.200], ["met5", 4804.620, 243.200],
-  ["met5", 1.000, 297.600], ["met5", 4804.620, 297.600], ["met5", 1.000, 352.000], ["met5", 4804.620, 352.000],
-  ["met5", 1.000, 406.400], ["met5", 4804.620, 406.400], ["met5", 1.000, 460.800], ["met5", 4804.620, 460.800],
-  ["met5", 1.000, 515.200], ["met5", 4804.620, 515.200], ["met5", 1.000, 569.600], ["met5", 4804.620, 569.600],
-  ["met5", 1.000, 624.000], ["met5", 4804.620, 624.000], ["met5", 1.000, 678.400], ["met5", 4804.620, 678.400],
-  ["met5", 1.000, 732.800], ["met5", 4804.620, 732.800], ["met5", 1.000, 787.200], ["met5", 4804.620, 787.200],
-  ["met5", 1.000, 896.000], ["met5", 4804.620, 896.000], ["met5", 1.000, 950.400], ["met5", 4804.620, 950.400],
-  ["met5", 1.000, 1004.800], ["met5", 4804.620, 1004.800], ["met5", 1.000, 1059.200], ["met5", 4804.620, 1059.200],
-  ["met5", 1.000, 1113.600], ["met5", 4804.620, 1113.600], ["met5", 1.000, 1168.000], ["met5", 4804.620, 1168.000],
-  ["met5", 1.000, 1222.400], ["met5", 4804.620, 1222.400], ["met5", 1.000, 1276.800], ["met5", 4804.620, 1276.800],
-  ["met5", 1.000, 1331.200], ["met5", 4804.620, 1331.200], ["met5", 1.000, 1385.600], ["met5", 4804.620, 1385.600],
-  ["met5", 1.000, 1440.000], ["met5", 4804.620, 1440.000], ["met5", 1.000, 1494.400], ["met5", 4804.620, 1494.400],
-  ["met5", 1.000, 1548.800], ["met5", 4804.620, 1548.800], ["met5", 1.000, 1521.260], ["met5", 4804.620, 1521.260],
+  ["met5", 1.000, 80.000], ["met5", 4800.000, 80.000], ["met5", 1.000, 134.400], ["met5", 4800.000, 134.400],
+  ["met5", 1.000, 188.800], ["met5", 4800.000, 188.800], ["met5", 1.000, 243.200], ["met5", 4800.000, 243.200],
+  ["met5", 1.000, 297.600], ["met5", 4800.000, 297.600], ["met5", 1.000, 352.000], ["met5", 4800.000, 352.000],
+  ["met5", 1.000, 406.400], ["met5", 4800.000, 406.400], ["met5", 1.000, 460.800], ["met5", 4800.000, 460.800],
+  ["met5", 1.000, 515.200], ["met5", 4800.000, 515.200], ["met5", 1.000, 569.600], ["met5", 4800.000, 569.600],
+  ["met5", 1.000, 624.000], ["met5", 4800.000, 624.000], ["met5", 1.000, 678.400], ["met5", 4800.000, 678.400],
+  ["met5", 1.000, 732.800], ["met5", 4800.000, 732.800], ["met5", 1.000, 787.200], ["met5", 4800.000, 787.200],
+  ["met5", 1.000, 896.000], ["met5", 4800.000, 896.000], ["met5", 1.000, 950.400], ["met5", 4800.000, 950.400],
+  ["met5", 1.000, 1004.800], ["met5", 4800.000, 1004.800], ["met5", 1.000, 1059.200], ["met5", 4800.000, 1059.200],
+  ["met5", 1.000, 1113.600], ["met5", 4800.000, 1113.600], ["met5", 1.000, 1168.000], ["met5", 4800.000, 1168.000],
+  ["met5", 1.000, 1222.400], ["met5", 4800.000, 1222.400], ["met5", 1.000, 1276.800], ["met5", 4800.000, 1276.800],
+  ["met5", 1.000, 1331.200], ["met5", 4800.000, 1331.200], ["met5", 1.000, 1385.600], ["met5", 4800.000, 1385.600],
+  ["met5", 1.000, 1440.000], ["met5", 4800.000, 1440.000], ["met5", 1.000, 1494.400], ["met5", 4800.000, 1494.400],
+  ["met5", 1.000, 1548.800], ["met5", 4800.000, 1548.800], ["met5", 1.000, 1521.260], ["met5", 4800.000, 1521.260],
   ["met4", 4789.820, 1601.080], ["met4", 4730.250, 1601.080], ["met4", 4670.680, 1601.080], ["met4", 4611.110, 1601.080],
   ["met4", 4551.540, 1601.080], ["met4", 4491.970, 1601.080], ["met4", 4432.400, 1601.080], ["met4", 4372.830, 1601.080],
   ["met4", 4313.260, 1601.080], ["met4", 4253.690, 1601.080], ["met4", 4194.120, 1601.080], ["met4", 4134.550, 1601.080],
@@ -134,20 +135,20 @@ sources.VDD = [
   ["met4", 24.220, 1601.080],
 ]
 sources.VSS = [
-  ["met5", 1.000, 107.200], ["met5", 4804.620, 107.200], ["met5", 1.000, 161.600], ["met5", 4804.620, 161.600],
-  ["met5", 1.000, 216.000], ["met5", 4804.620, 216.000], ["met5", 1.000, 270.400], ["met5", 4804.620, 270.400],
-  ["met5", 1.000, 324.800], ["met5", 4804.620, 324.800], ["met5", 1.000, 379.200], ["met5", 4804.620, 379.200],
-  ["met5", 1.000, 433.600], ["met5", 4804.620, 433.600], ["met5", 1.000, 488.000], ["met5", 4804.620, 488.000],
-  ["met5", 1.000, 542.400], ["met5", 4804.620, 542.400], ["met5", 1.000, 596.800], ["met5", 4804.620, 596.800],
-  ["met5", 1.000, 651.200], ["met5", 4804.620, 651.200], ["met5", 1.000, 705.600], ["met5", 4804.620, 705.600],
-  ["met5", 1.000, 760.000], ["met5", 4804.620, 760.000], ["met5", 1.000, 814.400], ["met5", 4804.620, 814.400],
-  ["met5", 1.000, 868.800], ["met5", 4804.620, 868.800], ["met5", 1.000, 923.200], ["met5", 4804.620, 923.200],
-  ["met5", 1.000, 977.600], ["met5", 4804.620, 977.600], ["met5", 1.000, 1032.000], ["met5", 4804.620, 1032.000],
-  ["met5", 1.000, 1086.400], ["met5", 4804.620, 1086.400], ["met5", 1.000, 1140.800], ["met5", 4804.620, 1140.800],
-  ["met5", 1.000, 1195.200], ["met5", 4804.620, 1195.200], ["met5", 1.000, 1249.600], ["met5", 4804.620, 1249.600],
-  ["met5", 1.000, 1304.000], ["met5", 4804.620, 1304.000], ["met5", 1.000, 1358.400], ["met5", 4804.620, 1358.400],
-  ["met5", 1.000, 1412.800], ["met5", 4804.620, 1412.800], ["met5", 1.000, 1467.200], ["met5", 4804.620, 1467.200],
-  ["met5", 1.000, 1576.000], ["met5", 4804.620, 1576.000], ["met5", 1.000, 846.020], ["met5", 4804.620, 846.020],
+  ["met5", 1.000, 107.200], ["met5", 4800.000, 107.200], ["met5", 1.000, 161.600], ["met5", 4800.000, 161.600],
+  ["met5", 1.000, 216.000], ["met5", 4800.000, 216.000], ["met5", 1.000, 270.400], ["met5", 4800.000, 270.400],
+  ["met5", 1.000, 324.800], ["met5", 4800.000, 324.800], ["met5", 1.000, 379.200], ["met5", 4800.000, 379.200],
+  ["met5", 1.000, 433.600], ["met5", 4800.000, 433.600], ["met5", 1.000, 488.000], ["met5", 4800.000, 488.000],
+  ["met5", 1.000, 542.400], ["met5", 4800.000, 542.400], ["met5", 1.000, 596.800], ["met5", 4800.000, 596.800],
+  ["met5", 1.000, 651.200], ["met5", 4800.000, 651.200], ["met5", 1.000, 705.600], ["met5", 4800.000, 705.600],
+  ["met5", 1.000, 760.000], ["met5", 4800.000, 760.000], ["met5", 1.000, 814.400], ["met5", 4800.000, 814.400],
+  ["met5", 1.000, 868.800], ["met5", 4800.000, 868.800], ["met5", 1.000, 923.200], ["met5", 4800.000, 923.200],
+  ["met5", 1.000, 977.600], ["met5", 4800.000, 977.600], ["met5", 1.000, 1032.000], ["met5", 4800.000, 1032.000],
+  ["met5", 1.000, 1086.400], ["met5", 4800.000, 1086.400], ["met5", 1.000, 1140.800], ["met5", 4800.000, 1140.800],
+  ["met5", 1.000, 1195.200], ["met5", 4800.000, 1195.200], ["met5", 1.000, 1249.600], ["met5", 4800.000, 1249.600],
+  ["met5", 1.000, 1304.000], ["met5", 4800.000, 1304.000], ["met5", 1.000, 1358.400], ["met5", 4800.000, 1358.400],
+  ["met5", 1.000, 1412.800], ["met5", 4800.000, 1412.800], ["met5", 1.000, 1467.200], ["met5", 4800.000, 1467.200],
+  ["met5", 1.000, 1576.000], ["met5", 4800.000, 1576.000], ["met5", 1.000, 846.020], ["met5", 4800.000, 846.020],
   ["met4", 4760.035, 1601.080], ["met4", 4700.465, 1601.080], ["met4", 4640.895, 1601.080], ["met4", 4581.325, 1601.080],
   ["met4", 4521.755, 1601.080], ["met4", 4462.185, 1601.080], ["met4", 4402.615, 1601.080], ["met4", 4343.045, 1601.080],
   ["met4", 4283.475, 1601.080], ["met4", 4223.905, 1601.080], ["met4", 4164.335, 1601.080], ["met4", 4104.765, 1601.080],
@@ -169,3 +170,42 @@ sources.VSS = [
   ["met4", 470.995, 1601.080], ["met4", 411.425, 1601.080], ["met4", 351.855, 1601.080], ["met4", 292.285, 1601.080],
   ["met4", 232.715, 1601.080], ["met4", 173.145, 1601.080], ["met4", 113.575, 1601.080], ["met4", 54.005, 1601.080],
 ]
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack", "u_regs.core_ready", "u_regs.status_toggle", "u_ring_node.send_toggle", "u_ring_node.status_ack"]
+reason = "the update toggle, the status toggle and their acknowledgements each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_values", "u_ring_node.held_disp_start", "u_ring_node.held_clear"]
+to = ["u_regs.staging", "u_regs.staging_disp_start", "u_regs.staging_clear"]
+reason = "the ring node holds the control bus until the core has acknowledged it, and the core takes it into staging when its synchronized copy of the update toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_ack_row", "u_regs.status_dropped", "u_regs.status_fill", "u_regs.status_flags", "u_regs.status_last_seq", "u_regs.status_overflow_rows", "u_regs.status_write_row"]
+to = ["u_ring_node.snap_ack_row", "u_ring_node.snap_dropped", "u_ring_node.snap_fill", "u_ring_node.snap_flags", "u_ring_node.snap_last_seq", "u_ring_node.snap_overflow_rows", "u_ring_node.snap_write_row"]
+reason = "the core holds each status snapshot while the status toggle crosses, and the ring node takes it when its synchronized copy of the toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg", "u_regs.raw_disp_burst", "u_regs.raw_disp_rows", "u_regs.raw_flush_timeout", "u_regs.raw_host_burst", "u_regs.raw_meas_burst", "u_regs.raw_ring_rows", "u_regs.raw_skew_limit", "u_regs.raw_watermark"]
+to = ["u_ring_node.control"]
+reason = "after a ring reset the core holds its control values, and the ring node reloads them when its synchronized copy of the core's ready flag rises"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2", "u_ring_reset_core.stage1", "u_ring_reset_core.stage2"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and is released through a synchronizer in ring_clk for the ring node and in clk for the core's view of it"
