@@ -35,10 +35,10 @@ foreach gate $gates { $gate swapMaster $gate_master }
 # of the ring clock see their latency and balance against it
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
-  -buf_list $leaf_buffers -max_skew $leaf_max_skew -apply_ndr none
+  -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
 clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] \
-  -buf_list $leaf_buffers -max_skew $leaf_max_skew -apply_ndr none
-set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+  -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
@@ -60,6 +60,32 @@ foreach round {1 2} {
   }
   tune_pads $entries X
 }
+
+# Buffer trees for scan_en and for every reset that reaches many registers.
+# Repair of slew and load had strung their buffers in chains up to 35 deep,
+# which took 11 ns from the reset pin to the far registers.
+source flow/buffer_trees.tcl
+set roots {}
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while 1 {
+      set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+      if {$driver eq "" || ![regexp {__(buf|clkbuf|bufbuf|inv|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict incr roots [$net getName]
+  }
+}
+rebuild_fanout [[$block findBTerm scan_en] getNet] scan_enable_tree
+set index 0
+dict for {name count} $roots {
+  if {$count < $fanout_tree_least} continue
+  rebuild_fanout [$block findNet $name] reset_tree_$index
+  incr index
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
@@ -73,9 +99,10 @@ report_clock_skew
 report_clock_latency
 
 # Repair slew and load, then setup and hold at the slow and fast corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 detailed_placement
 check_placement
 estimate_parasitics -placement

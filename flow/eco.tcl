@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 global_route -start_incremental
 
 # Room to the right of each cell in its row, up to the next cell
@@ -82,9 +82,10 @@ puts "eco: $changed delay stages changed"
 
 # Repair the last misses
 if {$setup < 0 || $hold < 0} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   detailed_placement
   check_placement
 }

@@ -10,12 +10,17 @@ foreach stage {trunk cts groute route eco final} {
 }
 set fast_corner ff_n40C_1v95
 
+# Cells whose npc layer breaks npc.2 beside some neighbours, kept a site
+# apart at every legalization
+set padded_cells [list ${cell_lib}__conb_1 ${cell_lib}__and2_0]
+
 # Clock trunk and branches: splits of the core down to the tap regions, the
 # longer side first, so that 32 regions of about 600 by 400 um remain
 set tree_levels 5
 set tree_buffer ${cell_lib}__clkbuf_16
 set tree_margin 8.0
 set trunk_step 500.0
+set tree_span 800.0
 set tree_rule clock_trunk
 set tree_layers met3:met4
 
@@ -32,7 +37,16 @@ set tap_spread_limit 0.300
 # Leaf trees below the taps
 set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]
 set leaf_max_skew 0.150
+set leaf_max_slew 0.400
 set clock_gate_cell ${cell_lib}__sdlclkp_4
+
+# Buffer trees of scan_en and the resets
+set fanout_tree_buffers [list ${cell_lib}__buf_8 ${cell_lib}__buf_16]
+set fanout_tree_root [list ${cell_lib}__buf_16 ${cell_lib}__inv_16]
+set fanout_tree_limit 16
+set fanout_tree_branches 4
+set fanout_tree_span 600.0
+set fanout_tree_least 64
 
 # Repair after the tree
 set setup_margin 0.05

@@ -13,14 +13,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Route, and repair timing on the routes' parasitics
 global_route -congestion_iterations 100 -congestion_report_file $run/congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
 # Even out the taps again on the routes, whose clock wires come out longer
 # in the east half than the placement foretold

@@ -4,6 +4,8 @@ source flow/settings.tcl
 source flow/finish_settings.tcl
 set stage [expr {[info exists env(STAGE)] ? $env(STAGE) : "final"}]
 set stage_input $checkpoint($stage)
+set mode [expr {[info exists env(MODE)] ? $env(MODE) : "func"}]
+set sdc constraints/$mode.sdc
 source flow/open.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -23,7 +25,7 @@ if {$stage in {route eco final}} {
   estimate_parasitics -placement
   set wires "placement"
 }
-puts "stage: $stage of $variant, wires from the $wires"
+puts "stage: $stage of $variant in $mode, wires from the $wires"
 
 # Worst and total negative slack of each side at each corner, by path group
 foreach corner [list $slow_corner $fast_corner] {

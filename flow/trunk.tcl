@@ -77,7 +77,18 @@ proc center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 proc drive {from to} {
-  [$to findITerm A] connect [[$from findITerm X] getNet]
+  global tree_span buffer_master
+  set net [[$from findITerm X] getNet]
+  lassign [center [$from findITerm X]] x0 y0
+  lassign [center [$to findITerm A]] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > round($tree_span * 1000)} {
+    set repeater [tree_buffer [$to getName]_feed $buffer_master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    [$repeater findITerm A] connect $net
+    [$to findITerm A] connect [[$repeater findITerm X] getNet]
+    lappend ::tree_cells $repeater
+    return
+  }
+  [$to findITerm A] connect $net
 }
 
 # Move each clock gate to the middle of its registers, so that the gate, its
@@ -215,7 +226,7 @@ foreach path [concat [dict keys $branches] [dict keys $taps]] {
 puts "trunk: [dict size $branches] branch buffers"
 
 # Legalize the new cells where they stand
-set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 foreach cell $tree_cells { $cell setPlacementStatus FIRM }
 
@@ -241,7 +252,7 @@ set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 source flow/clock_pads.tcl
 tune_pads [lmap tap [dict values $taps] {list $tap [dict get $pads $tap] 0.0}] A
-set_placement_padding -masters ${cell_lib}__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 

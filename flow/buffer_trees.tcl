@@ -1,0 +1,189 @@
+# Buffer trees of high-fanout nets
+
+# Sinks below a net through buffers and inverters, each with the number of
+# inversions on its way, and the buffers and inverters passed
+proc fanout_cone {net} {
+  set sinks {}
+  set cells {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|inv|clkinv)_\d+$} $master -> kind]} {
+        lappend cells $inst
+        set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$kind in {inv clkinv} ? 1 - $parity : $parity}]]
+        }
+      } else {
+        lappend sinks [list $iterm $parity]
+      }
+    }
+  }
+  list $sinks $cells
+}
+
+# Groups of at most a fanout of sinks, split at the median across the longer
+# side of their spread
+proc sink_groups {iterms fanout} {
+  if {[llength $iterms] <= $fanout} { return [list $iterms] }
+  set places [lmap iterm $iterms {
+    set box [$iterm getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [sink_groups [lrange $sorted $half end] $fanout]
+}
+
+# Tree of buffers from a net to its sinks, built from the sinks up: local
+# groups of sinks first, then few branches a level, each buffer at the
+# centre of what it drives. Repair must leave the tree as it is, because
+# paths that no repair can mend run through it and would string it out again.
+proc build_tree {net iterms name} {
+  global fanout_tree_buffers fanout_tree_limit fanout_tree_branches
+  set block [ord::get_db_block]
+  set level 0
+  set fanout $fanout_tree_limit
+  while {[llength $iterms] > $fanout} {
+    set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers [expr {min($level, 1)}]]]
+    set inputs {}
+    set index 0
+    foreach group [sink_groups $iterms $fanout] {
+      lassign [group_center $group] x y
+      set buffer [odb::dbInst_create $block $master ${name}_${level}_$index]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_${level}_${index}_out]
+      [$buffer findITerm X] connect $output
+      lappend ::tree_objects $buffer $output
+      foreach iterm $group { reach $iterm $output $x $y ${name}_${level}_${index} }
+      lappend inputs [$buffer findITerm A]
+      incr index
+    }
+    set iterms $inputs
+    set fanout $fanout_tree_branches
+    incr level
+  }
+  foreach iterm $iterms { $iterm connect $net }
+  return $level
+}
+# Connect a sink to a net driven from x y, through a repeater halfway if the
+# sink lies further than the longest span
+proc reach {iterm net x y name} {
+  global fanout_tree_span fanout_tree_buffers
+  set box [$iterm getBBox]
+  set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($sink_x - $x) + abs($sink_y - $y) <= round($fanout_tree_span * 1000)} {
+    $iterm connect $net
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers 1]]
+  set repeater [odb::dbInst_create $block $master ${name}_[incr ::repeater_count]]
+  $repeater setLocation [expr {($x + $sink_x) / 2}] [expr {($y + $sink_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  set output [odb::dbNet_create $block [$repeater getName]_out]
+  [$repeater findITerm X] connect $output
+  $iterm connect $output
+  lappend ::tree_objects $repeater $output
+}
+# Whether a gate's output reaches a port through buffers and inverters alone
+proc drives_port {inst} {
+  if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} { return 0 }
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]]} { return 1 }
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output && [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    }
+  }
+  return 0
+}
+proc group_center {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Replace the buffering below a net by a tree: one stage at the centre of the
+# sinks, then the tree, and an inverter as that stage for the sinks that
+# were reached inverted
+proc rebuild_fanout {net name} {
+  global fanout_tree_root
+  set block [ord::get_db_block]
+  lassign [fanout_cone $net] sinks cells
+  foreach entry $sinks { [lindex $entry 0] disconnect }
+
+  # Gates whose output is a port stay on the net itself, because their path
+  # from an input port to an output port has no time for the tree
+  set direct {}
+  set sinks [lmap entry $sinks {
+    if {[lindex $entry 1] == 0 && [drives_port [[lindex $entry 0] getInst]]} {
+      lappend direct [lindex $entry 0]
+      continue
+    }
+    set entry
+  }]
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set other [$iterm getNet]
+      if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net} { odb::dbNet_destroy $other }
+    }
+    odb::dbInst_destroy $cell
+  }
+  set depths {}
+  set ::tree_objects {}
+
+  # A port drives one buffer beside its pin, and the rest from there
+  if {[llength [$net getBTerms]]} {
+    set master [[ord::get_db] findMaster [lindex $fanout_tree_root 0]]
+    set pin [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+    set buffer [odb::dbInst_create $block $master ${name}_port]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_port_out]
+    [$buffer findITerm X] connect $net
+  }
+  foreach parity {0 1} {
+    set group [lmap entry $sinks {expr {[lindex $entry 1] == $parity ? [lindex $entry 0] : [continue]}}]
+    if {![llength $group]} continue
+    set master [[ord::get_db] findMaster [lindex $fanout_tree_root $parity]]
+    set root [odb::dbInst_create $block $master ${name}_root_$parity]
+    lassign [group_center $group] x y
+    $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $root setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_root_${parity}_out]
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $output } elseif {[$iterm isInputSignal]} { $iterm connect $net }
+    }
+    lappend depths [expr {[build_tree $output $group ${name}_$parity] + 1}]
+    lappend ::tree_objects $root $output
+  }
+  foreach iterm $direct { $iterm connect $net }
+  foreach object $::tree_objects { $object setDoNotTouch 1 }
+  puts "trees: $name, [llength $sinks] sinks, [llength $direct] on the net itself, [llength $cells] old buffers replaced, depth [join $depths { and }]"
+}
