@@ -42,3 +42,10 @@ printf '%s\n' \
   "log_file: equivalence.log" > $(1)/job.yaml
 cd $(1) && $(PIN) eqcheck --config job.yaml
 endef
+
+# Simulation of a testbench: SIMULATE TOP FILES PLUSARGS. Timing checks and
+# paths are off. The run has four states, so every flip-flop starts unknown.
+SIM_THREADS ?= 4
+define SIMULATE
+$(PIN) poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) $(2) $(3)
+endef
