@@ -121,3 +121,4 @@ equiv: $(BUILD)/global.odb
 clean:
 	rm -rf $(BUILD)
 include flow/finish.mk
+include tests/tests.mk
