@@ -99,8 +99,14 @@ report_clock_skew
 report_clock_latency
 
 # Repair slew and load, then setup and hold at the slow and fast corners
+# Repair setup with scan_en held low, as in functional operation and in
+# sign-off's functional mode: the enable is static in both modes, and its
+# own paths at the core period only hide the real misses from the repair.
+# Hold is repaired with it free, so that the shift paths are seen too.
+set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 detailed_placement

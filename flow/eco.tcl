@@ -17,7 +17,9 @@ proc worst_slack {side} {
   if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} { error "eco: no $side slack in: $text" }
   return $slack
 }
+set_case_analysis 0 [get_ports scan_en]
 set setup [worst_slack max]
+unset_case_analysis [get_ports scan_en]
 set hold [worst_slack min]
 puts [format "eco: routed worst setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 report_checks -path_delay min_max -format end -group_path_count 5
@@ -82,8 +84,10 @@ puts "eco: $changed delay stages changed"
 
 # Repair the last misses
 if {$setup < 0 || $hold < 0} {
+  set_case_analysis 0 [get_ports scan_en]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   repair_timing -setup -setup_margin 0
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   detailed_placement

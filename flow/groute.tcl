@@ -18,8 +18,10 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 # Route, and repair timing on the routes' parasitics
 global_route -congestion_iterations 100 -congestion_report_file $run/congestion.rpt -verbose
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
