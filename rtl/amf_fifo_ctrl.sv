@@ -75,8 +75,6 @@ module amf_fifo_ctrl
   logic [31:0] wr_next;
   logic        row_clk;
   logic        overflow_clk;
-  logic        trig_clk;
-  logic        trig_found;
   logic [7:0]  lane_passed;
   logic        complete;
   logic [9:0]  fill_keep;
@@ -86,7 +84,14 @@ module amf_fifo_ctrl
   logic        trig_we;
   logic [4:0]  trig_slot;
   logic [1:0]  trig_marks;
+  logic        completed;
+  logic [31:0] completed_row;
   logic [1:0]  passing_marks;
+  logic        hit_clk;
+  logic        trig_hit;
+  logic        trig_hit_sample;
+  logic [31:0] trig_hit_row;
+  logic        trig_clk;
 
   // Request a start on a rising RUN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,32 +296,87 @@ module amf_fifo_ctrl
     end
   end
 
-  // Keep the trigger lane's marks by FIFO slot until the row completes
-  assign trig_we = mem_write_en[trigger_lane];
-  assign trig_slot = mem_write_addr[trigger_lane][4:0];
-  assign trig_marks = mem_write_marks[trigger_lane];
+  // Register the trigger lane's write before it is used. The eight writers sit
+  // along the macro strip, so the lane selection gets a cycle of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_we <= 1'b0;
+    end else begin
+      trig_we <= mem_write_en[trigger_lane];
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    trig_slot <= mem_write_addr[trigger_lane][4:0];
+    trig_marks <= mem_write_marks[trigger_lane];
+  end
+
+  // Keep the trigger lane's marks by FIFO slot until the row completes
   always_ff @(posedge clk) begin
     if (trig_we) begin
       mark_store[trig_slot] <= trig_marks;
     end
   end
 
-  assign passing_marks = (trig_we && trig_slot == wr_row[4:0]) ? trig_marks : mark_store[wr_row[4:0]];
+  // Note each completed row one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed <= 1'b0;
+    end else begin
+      completed <= complete;
+    end
+  end
 
-  assign trig_found = complete & (|passing_marks);
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed_row <= 32'd0;
+    end else begin
+      completed_row <= wr_row;
+    end
+  end
 
+  // Look up the completed row's marks. The trigger lane may have written the
+  // row in the cycle it completed, so its staged write is still on the way
+  // into the store and is taken directly.
+  assign passing_marks = (trig_we && trig_slot == completed_row[4:0]) ? trig_marks : mark_store[completed_row[4:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_hit <= 1'b0;
+    end else begin
+      trig_hit <= completed & (|passing_marks);
+    end
+  end
+
+  amf_clock_gate u_hit_gate (
+    .clk       (clk),
+    .enable    (completed),
+    .scan_en   (scan_en),
+    .gated_clk (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_hit_row <= 32'd0;
+      trig_hit_sample <= 1'b0;
+    end else begin
+      trig_hit_row <= completed_row;
+      trig_hit_sample <= !passing_marks[0];
+    end
+  end
+
+  // Report the trigger straight from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_valid <= 1'b0;
     end else begin
-      trig_valid <= trig_found;
+      trig_valid <= trig_hit;
     end
   end
 
   amf_clock_gate u_trig_gate (
     .clk       (clk),
-    .enable    (trig_found),
+    .enable    (trig_hit),
     .scan_en   (scan_en),
     .gated_clk (trig_clk)
   );
@@ -326,8 +386,8 @@ module amf_fifo_ctrl
       trig_row <= 32'd0;
       trig_sample <= 1'b0;
     end else begin
-      trig_row <= wr_row;
-      trig_sample <= !passing_marks[0];
+      trig_row <= trig_hit_row;
+      trig_sample <= trig_hit_sample;
     end
   end
 
