@@ -69,7 +69,7 @@ module amf_fifo_ctrl
   logic [9:0]  rd_effective;
   logic [9:0]  rd_last;
   logic [9:0]  room_keep;
-  logic [9:0]  room_next;
+  logic        room_next;
   logic        refuse;
 
   logic [31:0] wr_next;
@@ -208,7 +208,10 @@ module amf_fifo_ctrl
   // Record the decision for each word index and allocate rows. Room is judged on the drain's
   // pointer of the cycle before, so a row freed in this cycle counts from the next.
   assign room_keep = alloc_row - rd_last;
-  assign room_next = alloc_row + 10'd1 - rd_last;
+
+  // Derive the room after an allocation from the count before it, so that the
+  // frontier, which comes from the far lanes, only picks between two settled values
+  assign room_next = !(room_keep[9] ^ (&room_keep[8:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,7 +230,7 @@ module amf_fifo_ctrl
       end
       if (any_front && room) begin
         alloc_row <= alloc_row + 10'd1;
-        room <= !room_next[9];
+        room <= room_next;
       end else begin
         room <= !room_keep[9];
       end
