@@ -30,7 +30,7 @@ $(BUILD)/seg_entries.txt: FORCE
 	@echo $(SEG_ENTRIES) | cmp -s - $@ || echo $(SEG_ENTRIES) > $@
 
 .PHONY: synth floorplan pins grid taps scan global place report picture cells \
-	check-floorplan check-floorplan-bad ci ci-place equiv bench early clean
+	check-floorplan check-floorplan-bad ci ci-place equiv bench early model signoff clean
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -103,7 +103,7 @@ ci-place: $(BUILD)/global.odb
 
 # Sign-off's checks of the RTL and bench, and of the constraints and taps on
 # the globally placed design
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/amf.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
 early: $(BUILD)/global.odb
@@ -117,6 +117,17 @@ equiv: $(BUILD)/global.odb
 	$(call REFERENCE,$(EQUIV)/in/reference.v,$(SEG_ENTRIES),$(RTL)) 2>&1 | tee $(BUILD)/logs/reference.log
 	cp -r $(BUILD)/stages $(EQUIV)/in/stages
 	$(call EQUIVALENCE_JOB,$$(realpath $(EQUIV)))
+
+# Murphi models of the DDR ordering rules, outside CI
+model:
+	models/run.sh
+
+# Sign-off of the base revision from a clean checkout: the layout to GDS, the
+# project's own checks of what the sign-off command does not measure, then
+# the command itself
+signoff: base check-floorplan scan-sim xprop
+	$(LAYOUT) flow/utilization.tcl 2>&1 | tee $(BUILD)/base/logs/utilization_signoff.log
+	signoff run signoff/amf.toml -j $(THREADS) --out build/signoff/base
 
 clean:
 	rm -rf $(BUILD)
