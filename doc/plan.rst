@@ -145,3 +145,8 @@ Verification
 ------------
 
 The reference model (tb/amf_model.sv) and the self-checking testbench (tb/amf_tb.sv) are written from doc/interface.rst. The testbench has at most twelve runs under 40 seconds together. Its ``workload`` run offers a word on every lane every second cycle while all three readers keep requests pending, and prints ``FIGURE acq_cycles_per_row`` and ``FIGURE acq_lost_words``, which the specification bounds at 2.0 and 0. The ordering rules are model-checked in Murphi (doc/ordering_model.rst), and formal proofs cover the lane writers with a symbolic lane index and the arbiter's single grant.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3dde27c, after the first whole sign-off run and the trigger pipeline that its timing called for. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
