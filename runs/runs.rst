@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run that decided something. Setup and hold are the worst slack at ss_100C_1v60 and over all corners, in the functional mode unless noted, and TNS is the sum over failing endpoints. The record of each run is the file of its name.
+
+=========== ======= ===================== ================= ========== ========= ======== ===== ========================
+Run         Commit  Stage reached         Setup WNS (ns)    TNS (ns)   Hold (ns) Overflow DRC   Area
+=========== ======= ===================== ================= ========== ========= ======== ===== ========================
+synth-1     8929a27 synthesis             n/a               n/a        n/a       n/a      n/a   44,399 cells (8 entries)
+place-1     5567b5b detailed placement    0.00 (ideal)      0          n/a       0        n/a   41.9% utilization
+signoff-1   92ccc57 routed, whole run     -3.52 (scan_en)   -2,364     +0.093    0        11    42.9%, 874,550 um2 cells
+timing-2    39c2f9e routed, timing only   -1.22 (trigger)   -2.57      met       0        n/a   42.7%
+signoff-2   5d0adca routed, whole run     +0.349            0          +0.086    0        4     42.7%, 44,564 cells
+=========== ======= ===================== ================= ========== ========= ======== ===== ========================
+
+signoff-1's setup figure comes from paths that start at the static scan enable, which the functional constraints then left free; its TNS covers 732 such endpoints. timing-2 is the ``--only`` timing run on the next layout, with the corrected constraints. signoff-2 ran while the RTL changed under it, so its ``rtl`` check compares the routed netlist with newer RTL (see signoff-2.rst).
