@@ -27,10 +27,25 @@ proc fanout_cone {net} {
   list $sinks $cells
 }
 
-# Groups of at most a fanout of sinks, split at the median across the longer
-# side of their spread
+# Spread of a set of pins: the half perimeter of their box
+proc spread {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Groups of at most a fanout of sinks, none spread wider than the longest
+# span, split at the median across the longer side of their spread
 proc sink_groups {iterms fanout} {
-  if {[llength $iterms] <= $fanout} { return [list $iterms] }
+  global fanout_tree_span
+  if {[llength $iterms] == 1 || ([llength $iterms] <= $fanout && [spread $iterms] <= round($fanout_tree_span * 1000))} {
+    return [list $iterms]
+  }
   set places [lmap iterm $iterms {
     set box [$iterm getBBox]
     list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -46,19 +61,22 @@ proc sink_groups {iterms fanout} {
 }
 
 # Tree of buffers from a net to its sinks, built from the sinks up: local
-# groups of sinks first, then few branches a level, each buffer at the
-# centre of what it drives. Repair must leave the tree as it is, because
+# groups of sinks first, then few branches a level, until one group is left
+# within the longest span of the net's driver, each buffer at the centre of
+# what it drives. Repair must leave the tree as it is, because
 # paths that no repair can mend run through it and would string it out again.
 proc build_tree {net iterms name} {
-  global fanout_tree_buffers fanout_tree_limit fanout_tree_branches
+  global fanout_tree_buffers fanout_tree_limit fanout_tree_branches fanout_tree_span
   set block [ord::get_db_block]
   set level 0
   set fanout $fanout_tree_limit
-  while {[llength $iterms] > $fanout} {
+  while {[llength $iterms] > $fanout || ([llength $iterms] > 1 && [spread $iterms] > round($fanout_tree_span * 1000))} {
     set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers [expr {min($level, 1)}]]]
+    set groups [sink_groups $iterms $fanout]
+    if {$level && [llength $groups] == [llength $iterms]} break
     set inputs {}
     set index 0
-    foreach group [sink_groups $iterms $fanout] {
+    foreach group $groups {
       lassign [group_center $group] x y
       set buffer [odb::dbInst_create $block $master ${name}_${level}_$index]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -74,7 +92,8 @@ proc build_tree {net iterms name} {
     set fanout $fanout_tree_branches
     incr level
   }
-  foreach iterm $iterms { $iterm connect $net }
+  lassign [group_center $iterms] x y
+  foreach iterm $iterms { reach $iterm $net $x $y ${name}_top }
   return $level
 }
 # Connect a sink to a net driven from x y, through a repeater halfway if the

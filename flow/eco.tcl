@@ -98,6 +98,8 @@ if {$setup < 0 || $hold < 0} {
 global_route -end_incremental
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 detailed_route -output_drc $run/eco_drc.rpt -verbose 1
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+detailed_route -output_drc $run/eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas -report_file $run/eco_antennas.rpt]} {incr round} {
   repair_antennas $diode_cell -iterations 5 -ratio_margin 30
   detailed_route -output_drc $run/eco_drc.rpt -verbose 1
@@ -106,4 +108,13 @@ if {[check_antennas -report_file $run/eco_antennas.rpt]} {
   error "eco: antenna violations left, see $run/eco_antennas.rpt"
 }
 
+# Stop on any marker that routing left
+set stream [open $run/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $stream]]
+close $stream
+if {$markers} {
+  error "eco: $markers routing violations left, see $run/eco_drc.rpt"
+}
+
 write_db $checkpoint(eco)
+write_def $run/eco.def

@@ -5,6 +5,39 @@ source flow/finish_settings.tcl
 set stage_input $checkpoint(eco)
 source flow/open.tcl
 
+# Diodes on the gate pins that the antenna check of the routed layout names,
+# beside their cells, and routes to them
+set stream [open $run/antenna_pins.txt]
+set pins [split [string trim [read $stream]] "\n"]
+close $stream
+if {[llength $pins]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_placement_padding -masters $padded_cells -left 1 -right 1
+  global_route -start_incremental
+  set diode [[ord::get_db] findMaster $diode_cell]
+  set count 0
+  foreach entry $pins {
+    lassign $entry net_name pin
+    set net [$block findNet $net_name]
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$net eq "NULL" || $inst eq "NULL"} { error "finish: no net $net_name or cell of $pin" }
+    set box [[$inst findITerm [file tail $pin]] getBBox]
+    set cell [odb::dbInst_create $block $diode antenna_diode_[incr count]]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    $net setDoNotTouch 0
+    [$cell findITerm DIODE] connect $net
+  }
+  global_connect
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $run/finish_drc.rpt -verbose 1
+  puts "finish: $count antenna diodes"
+}
+
 # Decap where rows have room, plain fill in the gaps that remain
 filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
 global_connect

@@ -37,11 +37,11 @@ set tap_spread_limit 0.300
 # Leaf trees below the taps
 set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]
 set leaf_max_skew 0.150
-set leaf_max_slew 0.400
+set leaf_max_slew 0.200
 set clock_gate_cell ${cell_lib}__sdlclkp_4
 
 # Buffer trees of scan_en and the resets
-set fanout_tree_buffers [list ${cell_lib}__buf_8 ${cell_lib}__buf_16]
+set fanout_tree_buffers [list ${cell_lib}__buf_12 ${cell_lib}__buf_16]
 set fanout_tree_root [list ${cell_lib}__buf_16 ${cell_lib}__inv_16]
 set fanout_tree_limit 16
 set fanout_tree_branches 4
