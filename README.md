@@ -8,12 +8,12 @@ The picture shows the routed base revision built from the frozen RTL (run `route
 
 ## Status
 
-The design is **not signed off**. The base revision is routed to GDS and has had two whole sign-off runs of both modes at all three corners (`signoff-1`, `signoff-2`). The misses of the last one are listed in `signoff/pending`, each with its figure. The reduced revision is not built yet. The RTL is frozen at commit 3dde27c. The figures below come from `signoff-2` (layout of commit 5d0adca, whose FIFO control predates the frozen RTL) unless the run column says otherwise. `runs/runs.rst` lists every run. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
+The design is **not signed off**. The base revision is routed to GDS and has had two whole sign-off runs of both modes at all three corners (`signoff-1`, `signoff-2`). The RTL is frozen at commit 3dde27c, and its layout (`route-4`) has passed sign-off's timing, clock and RTL checks, with the misses listed in `signoff/pending`, each with its figure. The reduced revision is not signed off. The figures below come from the run named in each row: `signoff-2` is the whole run on the layout of commit 5d0adca, whose FIFO control predates the frozen RTL, and `route-4` is the frozen RTL on the layout of commit 59dcb40. `runs/runs.rst` lists every run. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60, 0.36 ns uncertainty, 5% OCV | +0.349 ns setup slack | `signoff-2` |
-| Hold | met at every corner, 0.05 ns uncertainty | +0.086 ns (ff_n40C_1v95) | `signoff-2` |
+| Core clock | 12.0 ns at ss_100C_1v60, 0.36 ns uncertainty, 5% OCV | +0.394 ns setup slack, both modes | `route-4` |
+| Hold | met at every corner, 0.05 ns uncertainty | +0.091 ns | `route-4` |
 | Throughput | at most 2.0 cycles a row, no lost word | 2.0 cycles a row, 0 lost words | bench `workload` |
 | Pin to FIFO write | at most 4 cycles | 3 cycles, proved for all lanes | formal/lane_writer |
 | Port register skew | within 300 ps of the mean | 0.195 ns (ss), 0.100 ns (tt), 0.066 ns (ff) | `signoff-2` |
@@ -58,7 +58,7 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 
 Closed: the specification, the reference model and the twelve-run self-checking testbench (all pass in Verilator and the simulator), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for the base revision, scan stitching and its simulation, and the four-state reset simulation.
 
-Open: see `signoff/pending` for each miss of `signoff-2` with its figure: the antenna ratio of two macro data nets, four npc.2 DRC markers at tie cells, the clock pins' slew at the typical corner (303 ps against 150 ps), the slew on the `scan_en` buffer tree, the comparison of the routed netlist with the frozen RTL (the layout of `signoff-2` predates the freeze), and the record file. The reduced revision, its sign-off and the pin comparison against the base have not been run; the comparison script (`tests/compare_pins.tcl`) exists and is seen to fail on a moved pin only once a reduced layout exists.
+Open: see `signoff/pending` for each miss with its figure: the antenna ratio of one macro data net, the slew on the reset buffer trees, four npc.2 DRC markers at tie cells (from `signoff-2`; DRC has not run on `route-4`), and the record file. A whole sign-off run on the frozen RTL's layout has not been made; DRC, LVS, IR drop, power and gate-level simulation were last run in `signoff-2`. The reduced revision's layout is being built by `make reduced`, and neither its sign-off nor the pin comparison against the base (`make check-pins`, whose script is seen to fail on a moved pin) has run.
 
 The weaknesses below are known and not yet answered.
 
