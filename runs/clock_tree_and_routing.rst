@@ -51,7 +51,8 @@ run:
 - The centre buffer of the trunk drove both 1.2 mm branches, with 0.89 ns of
   slew. Each branch longer than 800 um now has a repeater halfway.
 - npc.2 failed 11 times where ``and2_0`` abuts some cells. It is now padded by
-  a site at each legalization, like ``conb_1``.
+  a site at each legalization, like ``conb_1``. signoff-2 still found 4
+  markers, and DRC has not run on a later layout.
 - Setup repair ran with scan_en free and spent itself on the enable's own
   paths, which neither sign-off mode times. A real miss of 0.99 ns, from the
   trigger lane register into its clock gate, was left. Setup is now repaired
@@ -65,7 +66,7 @@ Register clock spread        692 ps        374 ps
 Recovery, shift mode         -6.39 ns      met
 Setup, functional mode       -0.99 ns      +0.42 ns
 Slew at the trunk's centre   0.89 ns       under 0.5 ns
-npc.2 markers                11            0
+npc.2 markers                11            4 (signoff-2)
 ============================ ============= =============
 
 Open items
@@ -76,5 +77,5 @@ layer adjustments keep back, all with free tracks, next to the AXI pins and
 the macros' edges. Detailed routing is clean. The router's antenna check
 passes nets that sign-off's check fails by up to 3%, so the finishing stage
 puts a diode on each gate pin that an antenna check of the routed layout
-names. The reduced revision was routed with the same scripts but not signed
-off.
+names. The reduced revision is built by the same scripts and has not been
+signed off.

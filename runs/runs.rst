@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Setup and hold are the worst slack at ss_100C_1v60 and over all corners, in the functional mode unless noted, and TNS is the sum over failing endpoints. The record of each run is the file of its name.
+Each row is one run that decided something. Setup and hold are the worst slack at ss_100C_1v60 and over all corners, in the functional mode unless noted, and TNS is the sum over failing endpoints. The record of each run is the file of its name, and clock_tree_and_routing.rst records the clock tree and routing runs between signoff-1 and signoff-2.
 
 =========== ======= ===================== ================= ========== ========= ======== ===== ========================
 Run         Commit  Stage reached         Setup WNS (ns)    TNS (ns)   Hold (ns) Overflow DRC   Area

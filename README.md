@@ -58,7 +58,7 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 
 Closed: the specification, the reference model and the twelve-run self-checking testbench (all pass in Verilator and the simulator), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for the base revision, scan stitching and its simulation, and the four-state reset simulation.
 
-Open: see `signoff/pending` for each miss with its figure: the antenna ratio of one macro data net, the slew on the reset buffer trees, four npc.2 DRC markers at tie cells (from `signoff-2`; DRC has not run on `route-4`), and the record file. A whole sign-off run on the frozen RTL's layout has not been made; DRC, LVS, IR drop, power and gate-level simulation were last run in `signoff-2`. The reduced revision's layout is being built by `make reduced`, and neither its sign-off nor the pin comparison against the base (`make check-pins`, whose script is seen to fail on a moved pin) has run.
+Open: see `signoff/pending` for each miss with its figure: the antenna ratio of one macro data net, the slew on the reset buffer trees, and four npc.2 DRC markers at tie cells (from `signoff-2`; DRC has not run on `route-4`). runs/signoff.csv holds route-4's period and slack figures, recorded from its timing run. A whole sign-off run on the frozen RTL's layout has not been made; DRC, LVS, IR drop, power and gate-level simulation were last run in `signoff-2`. The reduced revision's layout is being built by `make reduced`, and neither its sign-off nor the pin comparison against the base (`make check-pins`, whose script is seen to fail on a moved pin) has run.
 
 The weaknesses below are known and not yet answered.
 
