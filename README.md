@@ -63,7 +63,7 @@ Open: see `signoff/pending` for each miss with its figure: the antenna ratio of 
 The weaknesses below are known and not yet answered.
 
 - Mutant survivor 102 (`amf_seg_reader`: the `meas` reader's PRE_CUT register loaded while no entry is pending) changes the register only while the reader is idle, and the register is reloaded before any window is sent. No bench check reaches it. The mutant check's proof of that timed out, so it stands as a survivor, not as a proved equivalent.
-- Mutant survivor 9 (`amf_ring_slot`: the slot calculator's busy flag stuck at 1) survived one draw on the frozen RTL and was caught in an earlier draw.
+- Mutant survivor 9 (`amf_ring_slot`: the slot calculator's busy flag stuck at 1) survives the draw on the frozen RTL, in CI too, and was caught in the draw on the earlier RTL. No better test has been written for it yet. The mutant bars still pass (2 survivors of 50).
 - The scan shift simulation runs both clocks at the same rate, so it would not see a flop on the wrong chain clock. It and the four-state reset simulation have run on the base netlist only.
 - The specification does not say whether a DISP_START is ignored while the decimator's last beat waits at a held stream.
 - The Murphi models leave out the decimator, a second table entry, the 4 KB page limit, overflow, resets and compaction (doc/ordering_model.rst).
