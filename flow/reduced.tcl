@@ -42,18 +42,21 @@ foreach inst [$block getInsts] {
 }
 puts "reduced: $taps taps removed"
 
-# Supply wires: drop what lies below the new south edge and cut the straps
-# that cross it
+# Supply wires: drop the rails and vias of the removed rows, and cut the
+# straps that cross the new south edge. A shape belongs to a removed row when
+# its middle lies below the new core by more than half a rail.
 set cut 0
+set margin [expr {[[$tech findLayer met1] getWidth]}]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box yMax] <= $die_bottom || ([$box isVia] && [$box yMin] < $core_bottom)} {
-        odb::dbSBox_destroy $box
-        incr cut
-      } elseif {[$box yMin] < $die_bottom} {
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box yMin] < $die_bottom && [$box yMax] > $core_bottom + $row_height && ![$box isVia]} {
         odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $die_bottom [$box xMax] [$box yMax] \
           [$box getWireShapeType] [$box getDirection] [$box getWidth]
+        odb::dbSBox_destroy $box
+        incr cut
+      } elseif {$middle < $core_bottom - $margin} {
         odb::dbSBox_destroy $box
         incr cut
       }

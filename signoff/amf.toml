@@ -98,77 +98,76 @@ reason = "bit 15 of every sample container is replaced by its trigger mark, and 
 # where the straps end short of the die's edge.
 [power]
 sources.VDD = [
-  ["met5", 1.000, 80.000], ["met5", 4800.000, 80.000], ["met5", 1.000, 134.400], ["met5", 4800.000, 134.400],
-  ["met5", 1.000, 188.800], ["met5", 4800.000, 188.800], ["met5", 1.000, 243.200], ["met5", 4800.000, 243.200],
-  ["met5", 1.000, 297.600], ["met5", 4800.000, 297.600], ["met5", 1.000, 352.000], ["met5", 4800.000, 352.000],
-  ["met5", 1.000, 406.400], ["met5", 4800.000, 406.400], ["met5", 1.000, 460.800], ["met5", 4800.000, 460.800],
-  ["met5", 1.000, 515.200], ["met5", 4800.000, 515.200], ["met5", 1.000, 569.600], ["met5", 4800.000, 569.600],
-  ["met5", 1.000, 624.000], ["met5", 4800.000, 624.000], ["met5", 1.000, 678.400], ["met5", 4800.000, 678.400],
-  ["met5", 1.000, 732.800], ["met5", 4800.000, 732.800], ["met5", 1.000, 787.200], ["met5", 4800.000, 787.200],
-  ["met5", 1.000, 896.000], ["met5", 4800.000, 896.000], ["met5", 1.000, 950.400], ["met5", 4800.000, 950.400],
-  ["met5", 1.000, 1004.800], ["met5", 4800.000, 1004.800], ["met5", 1.000, 1059.200], ["met5", 4800.000, 1059.200],
-  ["met5", 1.000, 1113.600], ["met5", 4800.000, 1113.600], ["met5", 1.000, 1168.000], ["met5", 4800.000, 1168.000],
-  ["met5", 1.000, 1222.400], ["met5", 4800.000, 1222.400], ["met5", 1.000, 1276.800], ["met5", 4800.000, 1276.800],
-  ["met5", 1.000, 1331.200], ["met5", 4800.000, 1331.200], ["met5", 1.000, 1385.600], ["met5", 4800.000, 1385.600],
-  ["met5", 1.000, 1440.000], ["met5", 4800.000, 1440.000], ["met5", 1.000, 1494.400], ["met5", 4800.000, 1494.400],
-  ["met5", 1.000, 1548.800], ["met5", 4800.000, 1548.800], ["met5", 1.000, 1521.260], ["met5", 4800.000, 1521.260],
-  ["met4", 4789.820, 1601.080], ["met4", 4730.250, 1601.080], ["met4", 4670.680, 1601.080], ["met4", 4611.110, 1601.080],
-  ["met4", 4551.540, 1601.080], ["met4", 4491.970, 1601.080], ["met4", 4432.400, 1601.080], ["met4", 4372.830, 1601.080],
-  ["met4", 4313.260, 1601.080], ["met4", 4253.690, 1601.080], ["met4", 4194.120, 1601.080], ["met4", 4134.550, 1601.080],
-  ["met4", 4074.980, 1601.080], ["met4", 4015.410, 1601.080], ["met4", 3955.840, 1601.080], ["met4", 3896.270, 1601.080],
-  ["met4", 3836.700, 1601.080], ["met4", 3777.130, 1601.080], ["met4", 3717.560, 1601.080], ["met4", 3657.990, 1601.080],
-  ["met4", 3598.420, 1601.080], ["met4", 3538.850, 1601.080], ["met4", 3479.280, 1601.080], ["met4", 3419.710, 1601.080],
-  ["met4", 3360.140, 1601.080], ["met4", 3300.570, 1601.080], ["met4", 3241.000, 1601.080], ["met4", 3181.430, 1601.080],
-  ["met4", 3121.860, 1601.080], ["met4", 3062.290, 1601.080], ["met4", 3002.720, 1601.080], ["met4", 2943.150, 1601.080],
-  ["met4", 2883.580, 1601.080], ["met4", 2824.010, 1601.080], ["met4", 2764.440, 1601.080], ["met4", 2704.870, 1601.080],
-  ["met4", 2645.300, 1601.080], ["met4", 2585.730, 1601.080], ["met4", 2526.160, 1601.080], ["met4", 2466.590, 1601.080],
-  ["met4", 2407.020, 1601.080], ["met4", 2347.450, 1601.080], ["met4", 2287.880, 1601.080], ["met4", 2228.310, 1601.080],
-  ["met4", 2168.740, 1601.080], ["met4", 2109.170, 1601.080], ["met4", 2049.600, 1601.080], ["met4", 1990.030, 1601.080],
-  ["met4", 1930.460, 1601.080], ["met4", 1870.890, 1601.080], ["met4", 1811.320, 1601.080], ["met4", 1751.750, 1601.080],
-  ["met4", 1692.180, 1601.080], ["met4", 1632.610, 1601.080], ["met4", 1573.040, 1601.080], ["met4", 1513.470, 1601.080],
-  ["met4", 1453.900, 1601.080], ["met4", 1394.330, 1601.080], ["met4", 1334.760, 1601.080], ["met4", 1275.190, 1601.080],
-  ["met4", 1215.620, 1601.080], ["met4", 1156.050, 1601.080], ["met4", 1096.480, 1601.080], ["met4", 1036.910, 1601.080],
-  ["met4", 977.340, 1601.080], ["met4", 917.770, 1601.080], ["met4", 858.200, 1601.080], ["met4", 798.630, 1601.080],
-  ["met4", 739.060, 1601.080], ["met4", 679.490, 1601.080], ["met4", 619.920, 1601.080], ["met4", 560.350, 1601.080],
-  ["met4", 500.780, 1601.080], ["met4", 441.210, 1601.080], ["met4", 381.640, 1601.080], ["met4", 322.070, 1601.080],
-  ["met4", 262.500, 1601.080], ["met4", 202.930, 1601.080], ["met4", 143.360, 1601.080], ["met4", 83.790, 1601.080],
-  ["met4", 24.220, 1601.080],
+  ["met5", 1.000, 82.720], ["met5", 4792.640, 82.720], ["met5", 1.000, 137.120], ["met5", 4792.640, 137.120],
+  ["met5", 1.000, 191.520], ["met5", 4792.640, 191.520], ["met5", 1.000, 245.920], ["met5", 4792.640, 245.920],
+  ["met5", 1.000, 300.320], ["met5", 4792.640, 300.320], ["met5", 1.000, 354.720], ["met5", 4792.640, 354.720],
+  ["met5", 1.000, 409.120], ["met5", 4792.640, 409.120], ["met5", 1.000, 463.520], ["met5", 4792.640, 463.520],
+  ["met5", 1.000, 517.920], ["met5", 4792.640, 517.920], ["met5", 1.000, 572.320], ["met5", 4792.640, 572.320],
+  ["met5", 1.000, 626.720], ["met5", 4792.640, 626.720], ["met5", 1.000, 681.120], ["met5", 4792.640, 681.120],
+  ["met5", 1.000, 735.520], ["met5", 4792.640, 735.520], ["met5", 1.000, 789.920], ["met5", 4792.640, 789.920],
+  ["met5", 1.000, 898.720], ["met5", 4792.640, 898.720], ["met5", 1.000, 953.120], ["met5", 4792.640, 953.120],
+  ["met5", 1.000, 1007.520], ["met5", 4792.640, 1007.520], ["met5", 1.000, 1061.920], ["met5", 4792.640, 1061.920],
+  ["met5", 1.000, 1116.320], ["met5", 4792.640, 1116.320], ["met5", 1.000, 1170.720], ["met5", 4792.640, 1170.720],
+  ["met5", 1.000, 1225.120], ["met5", 4792.640, 1225.120], ["met5", 1.000, 1279.520], ["met5", 4792.640, 1279.520],
+  ["met5", 1.000, 1333.920], ["met5", 4792.640, 1333.920], ["met5", 1.000, 1388.320], ["met5", 4792.640, 1388.320],
+  ["met5", 1.000, 1442.720], ["met5", 4792.640, 1442.720], ["met5", 1.000, 1497.120], ["met5", 4792.640, 1497.120],
+  ["met5", 1.000, 1551.520], ["met5", 4792.640, 1551.520], ["met5", 1.000, 1523.980], ["met5", 4792.640, 1523.980],
+  ["met4", 4730.250, 1603.800], ["met4", 4670.680, 1603.800], ["met4", 4611.110, 1603.800], ["met4", 4551.540, 1603.800],
+  ["met4", 4491.970, 1603.800], ["met4", 4432.400, 1603.800], ["met4", 4372.830, 1603.800], ["met4", 4313.260, 1603.800],
+  ["met4", 4253.690, 1603.800], ["met4", 4194.120, 1603.800], ["met4", 4134.550, 1603.800], ["met4", 4074.980, 1603.800],
+  ["met4", 4015.410, 1603.800], ["met4", 3955.840, 1603.800], ["met4", 3896.270, 1603.800], ["met4", 3836.700, 1603.800],
+  ["met4", 3777.130, 1603.800], ["met4", 3717.560, 1603.800], ["met4", 3657.990, 1603.800], ["met4", 3598.420, 1603.800],
+  ["met4", 3538.850, 1603.800], ["met4", 3479.280, 1603.800], ["met4", 3419.710, 1603.800], ["met4", 3360.140, 1603.800],
+  ["met4", 3300.570, 1603.800], ["met4", 3241.000, 1603.800], ["met4", 3181.430, 1603.800], ["met4", 3121.860, 1603.800],
+  ["met4", 3062.290, 1603.800], ["met4", 3002.720, 1603.800], ["met4", 2943.150, 1603.800], ["met4", 2883.580, 1603.800],
+  ["met4", 2824.010, 1603.800], ["met4", 2764.440, 1603.800], ["met4", 2704.870, 1603.800], ["met4", 2645.300, 1603.800],
+  ["met4", 2585.730, 1603.800], ["met4", 2526.160, 1603.800], ["met4", 2466.590, 1603.800], ["met4", 2407.020, 1603.800],
+  ["met4", 2347.450, 1603.800], ["met4", 2287.880, 1603.800], ["met4", 2228.310, 1603.800], ["met4", 2168.740, 1603.800],
+  ["met4", 2109.170, 1603.800], ["met4", 2049.600, 1603.800], ["met4", 1990.030, 1603.800], ["met4", 1930.460, 1603.800],
+  ["met4", 1870.890, 1603.800], ["met4", 1811.320, 1603.800], ["met4", 1751.750, 1603.800], ["met4", 1692.180, 1603.800],
+  ["met4", 1632.610, 1603.800], ["met4", 1573.040, 1603.800], ["met4", 1513.470, 1603.800], ["met4", 1453.900, 1603.800],
+  ["met4", 1394.330, 1603.800], ["met4", 1334.760, 1603.800], ["met4", 1275.190, 1603.800], ["met4", 1215.620, 1603.800],
+  ["met4", 1156.050, 1603.800], ["met4", 1096.480, 1603.800], ["met4", 1036.910, 1603.800], ["met4", 977.340, 1603.800],
+  ["met4", 917.770, 1603.800], ["met4", 858.200, 1603.800], ["met4", 798.630, 1603.800], ["met4", 739.060, 1603.800],
+  ["met4", 679.490, 1603.800], ["met4", 619.920, 1603.800], ["met4", 560.350, 1603.800], ["met4", 500.780, 1603.800],
+  ["met4", 441.210, 1603.800], ["met4", 381.640, 1603.800], ["met4", 322.070, 1603.800], ["met4", 262.500, 1603.800],
+  ["met4", 202.930, 1603.800], ["met4", 143.360, 1603.800], ["met4", 83.790, 1603.800], ["met4", 24.220, 1603.800],
 ]
 sources.VSS = [
-  ["met5", 1.000, 107.200], ["met5", 4800.000, 107.200], ["met5", 1.000, 161.600], ["met5", 4800.000, 161.600],
-  ["met5", 1.000, 216.000], ["met5", 4800.000, 216.000], ["met5", 1.000, 270.400], ["met5", 4800.000, 270.400],
-  ["met5", 1.000, 324.800], ["met5", 4800.000, 324.800], ["met5", 1.000, 379.200], ["met5", 4800.000, 379.200],
-  ["met5", 1.000, 433.600], ["met5", 4800.000, 433.600], ["met5", 1.000, 488.000], ["met5", 4800.000, 488.000],
-  ["met5", 1.000, 542.400], ["met5", 4800.000, 542.400], ["met5", 1.000, 596.800], ["met5", 4800.000, 596.800],
-  ["met5", 1.000, 651.200], ["met5", 4800.000, 651.200], ["met5", 1.000, 705.600], ["met5", 4800.000, 705.600],
-  ["met5", 1.000, 760.000], ["met5", 4800.000, 760.000], ["met5", 1.000, 814.400], ["met5", 4800.000, 814.400],
-  ["met5", 1.000, 868.800], ["met5", 4800.000, 868.800], ["met5", 1.000, 923.200], ["met5", 4800.000, 923.200],
-  ["met5", 1.000, 977.600], ["met5", 4800.000, 977.600], ["met5", 1.000, 1032.000], ["met5", 4800.000, 1032.000],
-  ["met5", 1.000, 1086.400], ["met5", 4800.000, 1086.400], ["met5", 1.000, 1140.800], ["met5", 4800.000, 1140.800],
-  ["met5", 1.000, 1195.200], ["met5", 4800.000, 1195.200], ["met5", 1.000, 1249.600], ["met5", 4800.000, 1249.600],
-  ["met5", 1.000, 1304.000], ["met5", 4800.000, 1304.000], ["met5", 1.000, 1358.400], ["met5", 4800.000, 1358.400],
-  ["met5", 1.000, 1412.800], ["met5", 4800.000, 1412.800], ["met5", 1.000, 1467.200], ["met5", 4800.000, 1467.200],
-  ["met5", 1.000, 1576.000], ["met5", 4800.000, 1576.000], ["met5", 1.000, 846.020], ["met5", 4800.000, 846.020],
-  ["met4", 4760.035, 1601.080], ["met4", 4700.465, 1601.080], ["met4", 4640.895, 1601.080], ["met4", 4581.325, 1601.080],
-  ["met4", 4521.755, 1601.080], ["met4", 4462.185, 1601.080], ["met4", 4402.615, 1601.080], ["met4", 4343.045, 1601.080],
-  ["met4", 4283.475, 1601.080], ["met4", 4223.905, 1601.080], ["met4", 4164.335, 1601.080], ["met4", 4104.765, 1601.080],
-  ["met4", 4045.195, 1601.080], ["met4", 3985.625, 1601.080], ["met4", 3926.055, 1601.080], ["met4", 3866.485, 1601.080],
-  ["met4", 3806.915, 1601.080], ["met4", 3747.345, 1601.080], ["met4", 3687.775, 1601.080], ["met4", 3628.205, 1601.080],
-  ["met4", 3568.635, 1601.080], ["met4", 3509.065, 1601.080], ["met4", 3449.495, 1601.080], ["met4", 3389.925, 1601.080],
-  ["met4", 3330.355, 1601.080], ["met4", 3270.785, 1601.080], ["met4", 3211.215, 1601.080], ["met4", 3151.645, 1601.080],
-  ["met4", 3092.075, 1601.080], ["met4", 3032.505, 1601.080], ["met4", 2972.935, 1601.080], ["met4", 2913.365, 1601.080],
-  ["met4", 2853.795, 1601.080], ["met4", 2794.225, 1601.080], ["met4", 2734.655, 1601.080], ["met4", 2675.085, 1601.080],
-  ["met4", 2615.515, 1601.080], ["met4", 2555.945, 1601.080], ["met4", 2496.375, 1601.080], ["met4", 2436.805, 1601.080],
-  ["met4", 2377.235, 1601.080], ["met4", 2317.665, 1601.080], ["met4", 2258.095, 1601.080], ["met4", 2198.525, 1601.080],
-  ["met4", 2138.955, 1601.080], ["met4", 2079.385, 1601.080], ["met4", 2019.815, 1601.080], ["met4", 1960.245, 1601.080],
-  ["met4", 1900.675, 1601.080], ["met4", 1841.105, 1601.080], ["met4", 1781.535, 1601.080], ["met4", 1721.965, 1601.080],
-  ["met4", 1662.395, 1601.080], ["met4", 1602.825, 1601.080], ["met4", 1543.255, 1601.080], ["met4", 1483.685, 1601.080],
-  ["met4", 1424.115, 1601.080], ["met4", 1364.545, 1601.080], ["met4", 1304.975, 1601.080], ["met4", 1245.405, 1601.080],
-  ["met4", 1185.835, 1601.080], ["met4", 1126.265, 1601.080], ["met4", 1066.695, 1601.080], ["met4", 1007.125, 1601.080],
-  ["met4", 947.555, 1601.080], ["met4", 887.985, 1601.080], ["met4", 828.415, 1601.080], ["met4", 768.845, 1601.080],
-  ["met4", 709.275, 1601.080], ["met4", 649.705, 1601.080], ["met4", 590.135, 1601.080], ["met4", 530.565, 1601.080],
-  ["met4", 470.995, 1601.080], ["met4", 411.425, 1601.080], ["met4", 351.855, 1601.080], ["met4", 292.285, 1601.080],
-  ["met4", 232.715, 1601.080], ["met4", 173.145, 1601.080], ["met4", 113.575, 1601.080], ["met4", 54.005, 1601.080],
+  ["met5", 1.000, 109.920], ["met5", 4792.640, 109.920], ["met5", 1.000, 164.320], ["met5", 4792.640, 164.320],
+  ["met5", 1.000, 218.720], ["met5", 4792.640, 218.720], ["met5", 1.000, 273.120], ["met5", 4792.640, 273.120],
+  ["met5", 1.000, 327.520], ["met5", 4792.640, 327.520], ["met5", 1.000, 381.920], ["met5", 4792.640, 381.920],
+  ["met5", 1.000, 436.320], ["met5", 4792.640, 436.320], ["met5", 1.000, 490.720], ["met5", 4792.640, 490.720],
+  ["met5", 1.000, 545.120], ["met5", 4792.640, 545.120], ["met5", 1.000, 599.520], ["met5", 4792.640, 599.520],
+  ["met5", 1.000, 653.920], ["met5", 4792.640, 653.920], ["met5", 1.000, 708.320], ["met5", 4792.640, 708.320],
+  ["met5", 1.000, 762.720], ["met5", 4792.640, 762.720], ["met5", 1.000, 817.120], ["met5", 4792.640, 817.120],
+  ["met5", 1.000, 871.520], ["met5", 4792.640, 871.520], ["met5", 1.000, 925.920], ["met5", 4792.640, 925.920],
+  ["met5", 1.000, 980.320], ["met5", 4792.640, 980.320], ["met5", 1.000, 1034.720], ["met5", 4792.640, 1034.720],
+  ["met5", 1.000, 1089.120], ["met5", 4792.640, 1089.120], ["met5", 1.000, 1143.520], ["met5", 4792.640, 1143.520],
+  ["met5", 1.000, 1197.920], ["met5", 4792.640, 1197.920], ["met5", 1.000, 1252.320], ["met5", 4792.640, 1252.320],
+  ["met5", 1.000, 1306.720], ["met5", 4792.640, 1306.720], ["met5", 1.000, 1361.120], ["met5", 4792.640, 1361.120],
+  ["met5", 1.000, 1415.520], ["met5", 4792.640, 1415.520], ["met5", 1.000, 1469.920], ["met5", 4792.640, 1469.920],
+  ["met5", 1.000, 1578.720], ["met5", 4792.640, 1578.720], ["met5", 1.000, 848.740], ["met5", 4792.640, 848.740],
+  ["met4", 4760.035, 1603.800], ["met4", 4700.465, 1603.800], ["met4", 4640.895, 1603.800], ["met4", 4581.325, 1603.800],
+  ["met4", 4521.755, 1603.800], ["met4", 4462.185, 1603.800], ["met4", 4402.615, 1603.800], ["met4", 4343.045, 1603.800],
+  ["met4", 4283.475, 1603.800], ["met4", 4223.905, 1603.800], ["met4", 4164.335, 1603.800], ["met4", 4104.765, 1603.800],
+  ["met4", 4045.195, 1603.800], ["met4", 3985.625, 1603.800], ["met4", 3926.055, 1603.800], ["met4", 3866.485, 1603.800],
+  ["met4", 3806.915, 1603.800], ["met4", 3747.345, 1603.800], ["met4", 3687.775, 1603.800], ["met4", 3628.205, 1603.800],
+  ["met4", 3568.635, 1603.800], ["met4", 3509.065, 1603.800], ["met4", 3449.495, 1603.800], ["met4", 3389.925, 1603.800],
+  ["met4", 3330.355, 1603.800], ["met4", 3270.785, 1603.800], ["met4", 3211.215, 1603.800], ["met4", 3151.645, 1603.800],
+  ["met4", 3092.075, 1603.800], ["met4", 3032.505, 1603.800], ["met4", 2972.935, 1603.800], ["met4", 2913.365, 1603.800],
+  ["met4", 2853.795, 1603.800], ["met4", 2794.225, 1603.800], ["met4", 2734.655, 1603.800], ["met4", 2675.085, 1603.800],
+  ["met4", 2615.515, 1603.800], ["met4", 2555.945, 1603.800], ["met4", 2496.375, 1603.800], ["met4", 2436.805, 1603.800],
+  ["met4", 2377.235, 1603.800], ["met4", 2317.665, 1603.800], ["met4", 2258.095, 1603.800], ["met4", 2198.525, 1603.800],
+  ["met4", 2138.955, 1603.800], ["met4", 2079.385, 1603.800], ["met4", 2019.815, 1603.800], ["met4", 1960.245, 1603.800],
+  ["met4", 1900.675, 1603.800], ["met4", 1841.105, 1603.800], ["met4", 1781.535, 1603.800], ["met4", 1721.965, 1603.800],
+  ["met4", 1662.395, 1603.800], ["met4", 1602.825, 1603.800], ["met4", 1543.255, 1603.800], ["met4", 1483.685, 1603.800],
+  ["met4", 1424.115, 1603.800], ["met4", 1364.545, 1603.800], ["met4", 1304.975, 1603.800], ["met4", 1245.405, 1603.800],
+  ["met4", 1185.835, 1603.800], ["met4", 1126.265, 1603.800], ["met4", 1066.695, 1603.800], ["met4", 1007.125, 1603.800],
+  ["met4", 947.555, 1603.800], ["met4", 887.985, 1603.800], ["met4", 828.415, 1603.800], ["met4", 768.845, 1603.800],
+  ["met4", 709.275, 1603.800], ["met4", 649.705, 1603.800], ["met4", 590.135, 1603.800], ["met4", 530.565, 1603.800],
+  ["met4", 470.995, 1603.800], ["met4", 411.425, 1603.800], ["met4", 351.855, 1603.800], ["met4", 292.285, 1603.800],
+  ["met4", 232.715, 1603.800], ["met4", 173.145, 1603.800], ["met4", 113.575, 1603.800], ["met4", 54.005, 1603.800],
 ]
 
 # Crossings between clk and ring_clk

@@ -7,7 +7,7 @@ set text [read $stream]
 close $stream
 
 # Move the first acquisition pin 0.46 um east
-if {![regexp -indices {\n\s*- acq_data\[0\] [^;]*?\+ PLACED \( (-?\d+) } $text -> x]} {
+if {![regexp -indices {\n\s*- acq_data\[0\] [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) } $text -> x]} {
   error "no placed acq_data\[0\] in $source"
 }
 lassign $x first last
