@@ -41,9 +41,10 @@ proc spread {iterms} {
 
 # Groups of at most a fanout of sinks, none spread wider than the longest
 # span, split at the median across the longer side of their spread
-proc sink_groups {iterms fanout} {
+proc sink_groups {iterms fanout {span ""}} {
   global fanout_tree_span
-  if {[llength $iterms] == 1 || ([llength $iterms] <= $fanout && [spread $iterms] <= round($fanout_tree_span * 1000))} {
+  if {$span eq ""} { set span [expr {round($fanout_tree_span * 1000)}] }
+  if {[llength $iterms] == 1 || ([llength $iterms] <= $fanout && [spread $iterms] <= $span)} {
     return [list $iterms]
   }
   set places [lmap iterm $iterms {
@@ -56,8 +57,8 @@ proc sink_groups {iterms fanout} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 0}]
   set half [expr {[llength $sorted] / 2}]
-  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-    [sink_groups [lrange $sorted $half end] $fanout]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+    [sink_groups [lrange $sorted $half end] $fanout $span]
 }
 
 # Tree of buffers from a net to its sinks, built from the sinks up: local
@@ -73,7 +74,12 @@ proc build_tree {net iterms name} {
   while {[llength $iterms] > $fanout || ([llength $iterms] > 1 && [spread $iterms] > round($fanout_tree_span * 1000))} {
     set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers [expr {min($level, 1)}]]]
     set groups [sink_groups $iterms $fanout]
-    if {$level && [llength $groups] == [llength $iterms]} break
+
+    # Branches too far apart to share a span are grouped by count alone,
+    # and their buffers reach them through repeaters
+    if {$level && [llength $groups] == [llength $iterms]} {
+      set groups [sink_groups $iterms $fanout inf]
+    }
     set inputs {}
     set index 0
     foreach group $groups {

@@ -58,24 +58,39 @@ run:
   trigger lane register into its clock gate, was left. Setup is now repaired
   with scan_en held low.
 
+- The leaf trees aimed at 0.4 ns of slew left 5,315 register clock pins over
+  the 150 ps limit at the typical corner. They now aim at 0.2 ns at the slow
+  corner, and the clock check passes.
+- The top of the scan_en tree drove branches across the die, with 0.88 ns of
+  slew. Groups wider than 600 um are now split, and branches too far apart
+  to share a span reach their buffers through repeaters.
+
 ============================ ============= =============
 Figure                       Before        After
 ============================ ============= =============
 Latest leaf tree             5.2 ns        2.6 ns
-Register clock spread        692 ps        374 ps
+Register clock spread        692 ps        358 ps
 Recovery, shift mode         -6.39 ns      met
-Setup, functional mode       -0.99 ns      +0.42 ns
+Setup, functional mode       -0.99 ns      +0.35 ns
 Slew at the trunk's centre   0.89 ns       under 0.5 ns
-npc.2 markers                11            4 (signoff-2)
+Pins over 0.5 ns slew        346           127 (reset tree)
+Clock pin slew over 150 ps   5,315 pins    0
+npc.2 markers                11            1
 ============================ ============= =============
 
 Open items
 ----------
 
-Global routing leaves a few gcell edges one track over the capacity that the
-layer adjustments keep back, all with free tracks, next to the AXI pins and
-the macros' edges. Detailed routing is clean. The router's antenna check
-passes nets that sign-off's check fails by up to 3%, so the finishing stage
-puts a diode on each gate pin that an antenna check of the routed layout
-names. The reduced revision is built by the same scripts and has not been
-signed off.
+The top of the core reset's tree still drives its far branches with up to
+2.07 ns of slew at the slow corner, 127 pins over the 0.5 ns limit, because
+the root stands at the centre of all its sinks and its repeaters only halve
+the longest branches. One npc.2 marker is left at a tie cell. The router's antenna check passes some nets that sign-off's check fails by
+up to 3%, most into the macros' data pins on met4. The finishing stage puts a
+diode on each gate pin that an antenna check of the routed layout names, but
+that check, run on the layout before filler, found none of the net that
+sign-off still fails (``g_lane[1].u_sram.u_macro/din0[4]``, ratio 3174
+against 3092). Global routing leaves a few gcell edges one track over the
+capacity that the layer adjustments keep back, all with free tracks, beside
+the AXI pins and the macros' edges. Detailed routing is clean. The reduced
+revision was routed with the same scripts and keeps every pin of the base,
+but was not signed off.
