@@ -8,7 +8,7 @@ The picture shows the routed base revision built from the frozen RTL (run `route
 
 ## Status
 
-The design is **not signed off**. The base revision is routed to GDS and has had two whole sign-off runs of both modes at all three corners (`signoff-1`, `signoff-2`). The RTL is frozen at commit 3dde27c, and its layout (`route-4`) has passed sign-off's timing, clock and RTL checks, with the misses listed in `signoff/pending`, each with its figure. The reduced revision is not signed off. The figures below come from the run named in each row: `signoff-2` is the whole run on the layout of commit 5d0adca, whose FIFO control predates the frozen RTL, and `route-4` is the frozen RTL on the layout of commit 59dcb40. `runs/runs.rst` lists every run. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
+The design is **not signed off**. The base revision is routed to GDS and has had two whole sign-off runs of both modes at all three corners (`signoff-1`, `signoff-2`). The RTL is frozen at commit 3dde27c, and its layout (`route-4`) has passed sign-off's timing, clock and RTL checks, with the misses listed in `signoff/pending`, each with its figure. The reduced revision is routed but not signed off. The figures below come from the run named in each row: `signoff-2` is the whole run on the layout of commit 5d0adca, whose FIFO control predates the frozen RTL, and `route-4` is the frozen RTL on the layout of commit 59dcb40. `runs/runs.rst` lists every run. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 
 Closed: the specification, the reference model and the twelve-run self-checking testbench (all pass in Verilator and the simulator), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for the base revision, scan stitching and its simulation, and the four-state reset simulation.
 
-Open: see `signoff/pending` for each miss with its figure: the antenna ratio of one macro data net, the slew on the reset buffer trees, and four npc.2 DRC markers at tie cells (from `signoff-2`; DRC has not run on `route-4`). runs/signoff.csv holds route-4's period and slack figures, recorded from its timing run. A whole sign-off run on the frozen RTL's layout has not been made; DRC, LVS, IR drop, power and gate-level simulation were last run in `signoff-2`. The reduced revision's layout is being built by `make reduced`, and neither its sign-off nor the pin comparison against the base (`make check-pins`, whose script is seen to fail on a moved pin) has run.
+Open: see `signoff/pending` for each miss with its figure: the antenna ratio of one macro data net, the slew on the reset buffer trees, and four npc.2 DRC markers at tie cells (from `signoff-2`; DRC has not run on `route-4`). runs/signoff.csv holds route-4's period and slack figures, recorded from its timing run. A whole sign-off run on the frozen RTL's layout has not been made; DRC, LVS, IR drop, power and gate-level simulation were last run in `signoff-2`. The reduced revision is routed from the base's scan-inserted netlist (layout of 19:06 on 25 Dec, flow of commit aef652e) at 45.2% utilization against the limit of 48%, with setup +0.31 ns at ss and hold +0.08 ns at ff from the flow's own timing. `make check-pins` found all 1,305 north, east and west pins, supply pins included, at their base positions and the 660 south pins raised by 65.28 um in order and at their x positions (0 differences); the script is seen to fail on a moved pin. The reduced revision has not been through sign-off.
 
 The weaknesses below are known and not yet answered.
 
