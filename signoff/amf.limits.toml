@@ -113,3 +113,11 @@ max = 0
 [[goal]]
 figure = "bench_acq_cycles_per_row"
 max = 2.0
+
+# The outline that the starting utilization of 40% gives the frozen netlist:
+# its synthesized cells, taps and the eight FIFO macros over the core, at 3:1,
+# about 7.70 mm2, with room for rounding to whole rows and sites. The reduced
+# revision's outline is smaller still.
+[[goal]]
+figure = "die_area_um2"
+max = 7750000
