@@ -2,7 +2,7 @@
 
 THREADS ?= 8
 CPUS ?= 0-7
-PIN := taskset -c $(CPUS)
+PIN = taskset -c $(CPUS)
 
 # Synthesis: NETLIST STAGES SEG_ENTRIES RTL...
 SYNTHESIS = $(PIN) env THREADS=$(THREADS) gatesyn tools/synth.tcl
