@@ -50,11 +50,18 @@ cells:
 # Run-time views of the FIFO macro: the LEF with gate areas on its inputs for
 # the antenna check, and Liberty without the 0.04 ns slew limit, which no
 # cell meets, named for each corner
-VIEWS := $(BUILD)/views/$(MACRO).lef $(foreach corner,$(CORNERS),$(BUILD)/views/$(MACRO)_$(corner).lib)
+VIEWS := $(BUILD)/views/$(MACRO).lef $(foreach corner,$(CORNERS),$(BUILD)/views/$(MACRO)_$(corner).lib) \
+	$(BUILD)/views/sky130_fd_sc_hd.lef
 .SECONDARY: $(VIEWS)
 $(BUILD)/views/$(MACRO).lef: $(KIT)/sky130_sram_macros/lef/$(MACRO).lef $(call sums,Makefile)
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+# The cell LEF without the diode's gate area: sign-off's antenna check counts
+# a diode by its diffusion alone, and with the gate area the flow's own check
+# and repair passed a macro input 3% over the ratio
+$(BUILD)/views/sky130_fd_sc_hd.lef: $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(call sums,Makefile)
+	@mkdir -p $(dir $@)
+	awk '/^MACRO / { macro = $$2 } !(macro == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/)' $< > $@
 $(BUILD)/views/$(MACRO)_%.lib: $(KIT)/sky130_sram_macros/lib/$(MACRO)_TT_1p8V_25C.lib $(call sums,Makefile)
 	@mkdir -p $(dir $@)
 	grep -v 'max_transition *: *0.04 *;' $< | sed '1s/^library *([^)]*)/library ($(MACRO)_$*)/' > $@

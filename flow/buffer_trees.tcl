@@ -90,7 +90,8 @@ proc build_tree {net iterms name} {
       set output [odb::dbNet_create $block ${name}_${level}_${index}_out]
       [$buffer findITerm X] connect $output
       lappend ::tree_objects $buffer $output
-      foreach iterm $group { reach $iterm $output $x $y ${name}_${level}_${index} }
+      set first [first_hop $group]
+      foreach iterm $group { reach $iterm $output $x $y ${name}_${level}_${index} $first }
       lappend inputs [$buffer findITerm A]
       incr index
     }
@@ -99,30 +100,54 @@ proc build_tree {net iterms name} {
     incr level
   }
   lassign [group_center $iterms] x y
-  foreach iterm $iterms { reach $iterm $net $x $y ${name}_top }
+  set first [first_hop $iterms]
+  foreach iterm $iterms { reach $iterm $net $x $y ${name}_top $first }
+  set ::tree_top [list $x $y]
   return $level
 }
-# Connect a sink to a net driven from x y, through a repeater halfway if the
-# sink lies further than the longest span
-proc reach {iterm net x y name} {
+
+# First hop of a group's connections: the whole span for a group within one
+# span, else an even share of it for each branch
+proc first_hop {iterms} {
+  global fanout_tree_span
+  set span [expr {round($fanout_tree_span * 1000)}]
+  if {[spread $iterms] <= $span} { return $span }
+  expr {$span / [llength $iterms]}
+}
+# Connect a sink to a net driven from x y, through repeaters no further
+# apart than the longest span. The first repeater stands within the first
+# hop, so that a buffer that reaches several far branches drives no more wire
+# than one span in all.
+proc reach {iterm net x y name {first ""}} {
   global fanout_tree_span fanout_tree_buffers
+  set span [expr {round($fanout_tree_span * 1000)}]
+  if {$first eq ""} { set first $span }
   set box [$iterm getBBox]
   set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {abs($sink_x - $x) + abs($sink_y - $y) <= round($fanout_tree_span * 1000)} {
+  set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+  if {$distance <= $first} {
     $iterm connect $net
     return
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers 1]]
-  set repeater [odb::dbInst_create $block $master ${name}_[incr ::repeater_count]]
-  $repeater setLocation [expr {($x + $sink_x) / 2}] [expr {($y + $sink_y) / 2}]
-  $repeater setPlacementStatus PLACED
-  [$repeater findITerm A] connect $net
-  set output [odb::dbNet_create $block [$repeater getName]_out]
-  [$repeater findITerm X] connect $output
-  $iterm connect $output
-  lappend ::tree_objects $repeater $output
+  set hops [expr {1 + int(ceil(double($distance - $first) / $span))}]
+  set travelled $first
+  for {set hop 1} {$hop < $hops} {incr hop} {
+    set share [expr {double($travelled) / $distance}]
+    set repeater [odb::dbInst_create $block $master ${name}_[incr ::repeater_count]]
+    set repeater_x [expr {round($x + ($sink_x - $x) * $share)}]
+    set repeater_y [expr {round($y + ($sink_y - $y) * $share)}]
+    $repeater setLocation [expr {$repeater_x - [$master getWidth] / 2}] [expr {$repeater_y - [$master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block [$repeater getName]_out]
+    [$repeater findITerm X] connect $net
+    lappend ::tree_objects $repeater $net
+    set travelled [expr {$travelled + ($distance - $first) / double($hops - 1)}]
+  }
+  $iterm connect $net
 }
 # Whether a gate's output reaches a port through buffers and inverters alone
 proc drives_port {inst} {
@@ -193,19 +218,29 @@ proc rebuild_fanout {net name} {
     set net [odb::dbNet_create $block ${name}_port_out]
     [$buffer findITerm X] connect $net
   }
+
+  # Feed the roots from the driver through repeaters
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq ""} { error "trees: $name has no driver on [$net getName]" }
+  set source [group_center [list $driver]]
   foreach parity {0 1} {
     set group [lmap entry $sinks {expr {[lindex $entry 1] == $parity ? [lindex $entry 0] : [continue]}}]
     if {![llength $group]} continue
     set master [[ord::get_db] findMaster [lindex $fanout_tree_root $parity]]
     set root [odb::dbInst_create $block $master ${name}_root_$parity]
-    lassign [group_center $group] x y
-    $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $root setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_root_${parity}_out]
     foreach iterm [$root getITerms] {
-      if {[$iterm isOutputSignal]} { $iterm connect $output } elseif {[$iterm isInputSignal]} { $iterm connect $net }
+      if {[$iterm isOutputSignal]} { $iterm connect $output }
     }
     lappend depths [expr {[build_tree $output $group ${name}_$parity] + 1}]
+
+    # Place the root where the tree's top branches meet, and feed it
+    lassign $::tree_top x y
+    $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $root setPlacementStatus PLACED
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} { reach $iterm $net {*}$source ${name}_feed_$parity }
+    }
     lappend ::tree_objects $root $output
   }
   foreach iterm $direct { $iterm connect $net }

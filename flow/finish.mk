@@ -1,6 +1,13 @@
 # Clock tree, routing and finishing of both revisions
 
 REDUCED := $(BUILD)/reduced
+
+# The reduced revision runs beside the base on cores of its own, each at a
+# fixed thread count, so that both repeat exactly
+REDUCED_CPUS ?= 8-11
+REDUCED_THREADS ?= 4
+$(REDUCED)/%: CPUS = $(REDUCED_CPUS)
+$(REDUCED)/%: THREADS = $(REDUCED_THREADS)
 FINISH := flow/settings.tcl flow/finish_settings.tcl flow/open.tcl constraints/flow.sdc constraints/common.sdc
 TREE := flow/clock_pads.tcl
 PYTHON_EXE ?= python3

@@ -38,6 +38,35 @@ if {[llength $pins]} {
   puts "finish: $count antenna diodes"
 }
 
+# Flank each padded cell with plain fill where its padding left the site
+# free, because a decap's npc layer abutting it breaks npc.2 as well
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill [[ord::get_db] findMaster ${cell_lib}__fill_1]
+set core [$block getCoreArea]
+set flanks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $padded_cells} continue
+  set box [$inst getBBox]
+  foreach x [list [expr {[$box xMin] - [$fill getWidth]}] [$box xMax]] {
+    if {$x < [$core xMin] || $x + [$fill getWidth] > [$core xMax]} continue
+    set free 1
+    foreach span [dict get $occupied [$box yMin]] {
+      if {[lindex $span 0] < $x + [$fill getWidth] && [lindex $span 1] > $x} { set free 0; break }
+    }
+    if {!$free} continue
+    set cell [odb::dbInst_create $block $fill FLANK_[incr flanks]]
+    $cell setOrient [$inst getOrient]
+    $cell setLocation $x [$box yMin]
+    $cell setPlacementStatus PLACED
+    dict lappend occupied [$box yMin] [list $x [expr {$x + [$fill getWidth]}]]
+  }
+}
+puts "finish: $flanks fill cells beside padded cells"
+
 # Decap where rows have room, plain fill in the gaps that remain
 filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
 global_connect

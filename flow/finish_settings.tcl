@@ -10,10 +10,6 @@ foreach stage {trunk cts groute route eco final} {
 }
 set fast_corner ff_n40C_1v95
 
-# Cells whose npc layer breaks npc.2 beside some neighbours, kept a site
-# apart at every legalization
-set padded_cells [list ${cell_lib}__conb_1 ${cell_lib}__and2_0]
-
 # Clock trunk and branches: splits of the core down to the tap regions, the
 # longer side first, so that 32 regions of about 600 by 400 um remain
 set tree_levels 5
@@ -45,7 +41,7 @@ set fanout_tree_buffers [list ${cell_lib}__buf_12 ${cell_lib}__buf_16]
 set fanout_tree_root [list ${cell_lib}__buf_16 ${cell_lib}__inv_16]
 set fanout_tree_limit 16
 set fanout_tree_branches 4
-set fanout_tree_span 600.0
+set fanout_tree_span 450.0
 set fanout_tree_least 64
 
 # Repair after the tree

@@ -28,6 +28,7 @@ proc join_fences {} {
 }
 
 # Repair slew, load and fanout, then legalize
+set_placement_padding -masters $padded_cells -left 1 -right 1
 repair_design
 join_fences
 detailed_placement

@@ -6,7 +6,7 @@ set kit $env(PDK_ROOT)/sky130A
 set cell_lib sky130_fd_sc_hd
 set fifo_macro sky130_sram_2kbyte_1rw1r_32x512_8
 set tech_lef $kit/libs.ref/$cell_lib/techlef/${cell_lib}__nom.tlef
-set cell_lef $kit/libs.ref/$cell_lib/lef/$cell_lib.lef
+set cell_lef $build/views/$cell_lib.lef
 set macro_lef $build/views/$fifo_macro.lef
 set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 set tracks_file $kit/libs.tech/openlane/$cell_lib/tracks.info
@@ -59,5 +59,9 @@ set ring_chain 15
 
 # Placement
 set place_density 0.60
+
+# Cells whose npc layer breaks npc.2 beside some neighbours, kept a site
+# apart at every legalization and flanked by plain fill
+set padded_cells [list ${cell_lib}__conb_1 ${cell_lib}__and2_0]
 set signal_layers met1-met5
 set clock_layers met3-met5
