@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and doc/interface.rst, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
+The plan was reviewed twice, before design work and again later, each time from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and the interface specification, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
 
 First review
 ------------
