@@ -31,6 +31,21 @@ proc latency {clock pin corner} {
   expr {($early + $late) / 2}
 }
 
+# Registers on port paths: those that an input reaches through logic alone,
+# and those that reach an output, with scan_en held low as in the functional
+# mode. The resets and the test controls are static.
+set_case_analysis 0 [get_ports scan_en]
+set inputs [lmap port [all_inputs -no_clocks] {
+  expr {[get_full_name $port] in {rst_n ring_rst_n scan_en test_mode} ? [continue] : $port}
+}]
+set port_registers {}
+foreach pin [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
+  [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $pin] 1
+}
+unset_case_analysis [get_ports scan_en]
+set port_skew_limit 0.300
+
 # Register clock pins and macro clock pins of each clock
 set failures {}
 foreach clock {clk ring_clk} {
@@ -73,6 +88,27 @@ foreach clock {clk ring_clk} {
     set high [tcl::mathfunc::max {*}$times]
     puts [format "clocks: %-8s %-14s %5d registers, latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
       $clock $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+
+    # Port registers against the mean arrival
+    set worst 0.0
+    set worst_name ""
+    set count 0
+    foreach iterm $registers {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $port_registers $name]} continue
+      set offset [expr {[latency $clock [get_pins $name/[[$iterm getMTerm] getName]] $corner] - $mean}]
+      incr count
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    puts [format "clocks: %-8s %-14s %5d port registers, furthest %+.3f ns from the mean (%s)" \
+      $clock $corner $count $worst $worst_name]
+    if {!$count} { lappend failures "$clock has no port register at $corner" }
+    if {abs($worst) > $port_skew_limit} {
+      lappend failures [format "%s port register %s %+.3f ns from the mean at %s" $clock $worst_name $worst $corner]
+    }
     if {[llength $macro_pins]} {
       set times [lmap iterm $macro_pins {
         latency $clock [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner

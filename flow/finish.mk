@@ -18,7 +18,7 @@ CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_ma
 LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	$(abspath $(BUILD)/views/$(MACRO).lef)
 
-.PHONY: base reduced finish trunk cts groute route eco final gds check-taps check-taps-bad \
+.PHONY: base reduced finish trunk cts groute route eco final gds check-taps check-taps-bad clocks-bad \
 	check-pins check-pins-bad clock-report utilization utilization-bad route-pictures
 
 # Stages of a revision, each from the checkpoint of the one before:
@@ -98,6 +98,12 @@ check-pins-bad: $(BUILD)/base/final.odb $(REDUCED)/final.odb
 check-taps-bad: $(BUILD)/base/trunk.odb
 	VARIANT=base $(LAYOUT) tests/cases/late_tap.tcl 2>&1 | tee $(BUILD)/base/logs/late_tap.log
 	! CHECKPOINT=$(BUILD)/base/late_tap.odb VARIANT=base $(LAYOUT) flow/check_taps.tcl 2>&1 | tee $(BUILD)/base/logs/check_late_tap.log
+
+# Clock report of the same trunk, whose port registers under the delayed tap
+# the report must refuse
+clocks-bad: $(BUILD)/base/trunk.odb
+	VARIANT=base $(LAYOUT) tests/cases/late_tap.tcl 2>&1 | tee $(BUILD)/base/logs/late_tap.log
+	! CHECKPOINT=$(BUILD)/base/late_tap.odb VARIANT=base $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(BUILD)/base/logs/clocks_late_tap.log
 
 # Utilization of a final layout with rows taken away, which the check must
 # refuse

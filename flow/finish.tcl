@@ -45,15 +45,21 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set fill [[ord::get_db] findMaster ${cell_lib}__fill_1]
-set core [$block getCoreArea]
 set flanks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $padded_cells} continue
   set box [$inst getBBox]
   foreach x [list [expr {[$box xMin] - [$fill getWidth]}] [$box xMax]] {
-    if {$x < [$core xMin] || $x + [$fill getWidth] > [$core xMax]} continue
-    set free 1
+    set free 0
+    foreach span [dict get $rows [$box yMin]] {
+      if {[lindex $span 0] <= $x && $x + [$fill getWidth] <= [lindex $span 1]} { set free 1 }
+    }
     foreach span [dict get $occupied [$box yMin]] {
       if {[lindex $span 0] < $x + [$fill getWidth] && [lindex $span 1] > $x} { set free 0; break }
     }
