@@ -39,8 +39,8 @@ set inputs [lmap port [all_inputs -no_clocks] {
   expr {[get_full_name $port] in {rst_n ring_rst_n scan_en test_mode} ? [continue] : $port}
 }]
 set port_registers {}
-foreach pin [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
-  [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
   dict set port_registers [get_full_name $pin] 1
 }
 unset_case_analysis [get_ports scan_en]
@@ -95,7 +95,7 @@ foreach clock {clk ring_clk} {
     set count 0
     foreach iterm $registers {
       set name [[$iterm getInst] getName]
-      if {![dict exists $port_registers $name]} continue
+      if {![dict exists $port_registers [string map {\\ {}} $name]]} continue
       set offset [expr {[latency $clock [get_pins $name/[[$iterm getMTerm] getName]] $corner] - $mean}]
       incr count
       if {abs($offset) > abs($worst)} {
