@@ -136,12 +136,29 @@ module amf_seg_tb;
   logic [1:0][31:0] reader_start_row;
   logic [2:0]       request_active;
 
+  // Slot calculators of the three requests, also taken from inside
+  logic [2:0]       slot_start;
+  logic [2:0][31:0] slot_row;
+  logic [2:0][23:4] slot_ring_rows;
+  logic [2:0]       slot_done;
+  logic [2:0][23:0] slot_value;
+
   assign request_active[DISP] = (u_disp.u_request.state == 2'd2);
+  assign slot_start[DISP] = u_disp.u_request.u_slot.start;
+  assign slot_row[DISP] = u_disp.u_request.u_slot.row;
+  assign slot_ring_rows[DISP] = u_disp.u_request.u_slot.ring_rows;
+  assign slot_done[DISP] = u_disp.u_request.u_slot.done;
+  assign slot_value[DISP] = u_disp.u_request.u_slot.slot;
 
   for (genvar k = 0; k < 2; k++) begin : g_reader
     assign reader_launch[k] = u_reader.launch;
     assign reader_start_row[k] = u_reader.start_row;
     assign request_active[k] = (u_reader.u_request.state == 2'd2);
+    assign slot_start[k] = u_reader.u_request.u_slot.start;
+    assign slot_row[k] = u_reader.u_request.u_slot.row;
+    assign slot_ring_rows[k] = u_reader.u_request.u_slot.ring_rows;
+    assign slot_done[k] = u_reader.u_request.u_slot.done;
+    assign slot_value[k] = u_reader.u_request.u_slot.slot;
 
     amf_seg_reader u_reader (
       .clk             (clk),
@@ -254,6 +271,46 @@ module amf_seg_tb;
       fail(text);
     end
   endtask
+
+  // Slot calculator results. Each start gives exactly one done, 29 cycles
+  // later, with the row modulo the ring, and the calculator then holds that
+  // slot with done low until the next start. A result whose ring size changed
+  // during the division, or was 0, is not compared, because a start of
+  // acquisition abandons it.
+  localparam int SLOT_CYCLES = 29;
+  int slot_age [3] = '{default: -1};
+  logic [2:0][23:4] slot_start_rows;
+  logic [2:0][23:0] slot_expected;
+  bit slot_reported [3] = '{default: 0};
+  int slot_results = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        if (slot_start[k]) begin
+          slot_age[k] = 0;
+          slot_start_rows[k] = slot_ring_rows[k];
+          slot_expected[k] = slot_ring_rows[k] == '0 ? '0 : 24'(slot_row[k] % {8'd0, slot_ring_rows[k], 4'd0});
+          slot_reported[k] = 0;
+        end else if (slot_age[k] >= 0) begin
+          slot_age[k]++;
+          if (slot_age[k] == SLOT_CYCLES) begin
+            slot_results++;
+            check(slot_done[k], $sformatf("slot calculator %0d: no done %0d cycles after its start", k, SLOT_CYCLES));
+            if (slot_ring_rows[k] == slot_start_rows[k] && slot_ring_rows[k] != '0) begin
+              check(slot_value[k] == slot_expected[k],
+                    $sformatf("slot calculator %0d: slot 0x%06h, expected 0x%06h", k, slot_value[k], slot_expected[k]));
+            end
+            slot_expected[k] = slot_value[k];
+          end else if (!slot_reported[k] && (slot_done[k] || (slot_age[k] > SLOT_CYCLES && slot_value[k] != slot_expected[k]))) begin
+            slot_reported[k] = 1;
+            fail($sformatf("slot calculator %0d: done %0d, slot 0x%06h, %0d cycles after its start (result 0x%06h)", k,
+                           slot_done[k], slot_value[k], slot_age[k], slot_expected[k]));
+          end
+        end
+      end
+    end
+  end
 
   // Lane word of a row, a fixed scramble of the row and lane numbers
   function automatic logic [31:0] row_word(input logic [31:0] row, input int lane);
@@ -1136,6 +1193,8 @@ module amf_seg_tb;
     wait_idle("full");
     report_phase("full");
 
+    check(slot_results > 0, "no slot calculator finished");
+    $display("%0d slot calculator results", slot_results);
     $display("%0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
