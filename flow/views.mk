@@ -1,0 +1,89 @@
+# Hand-off views of both revisions
+
+VIEW_SCRIPTS := flow/settings.tcl flow/finish_settings.tcl
+CORNER_SCRIPTS := $(VIEW_SCRIPTS) flow/views/corner.tcl constraints/func.sdc constraints/common.sdc
+CELL_MODELS_BLACKBOX := $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+
+.PHONY: views views-base views-reduced views-check-bad pin-report pin-report-bad
+
+# Timing model of one corner and its check against the layout:
+# VARIANT CORNER
+define corner_views
+$(BUILD)/$(1)/views/amf_$(1)_$(2).lib: $(BUILD)/$(1)/views/amf_$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
+  $(BUILD)/views/$(MACRO)_$(2).lib $(call sums,flow/views/model.tcl $(CORNER_SCRIPTS))
+	VARIANT=$(1) CORNER=$(2) $(LAYOUT) flow/views/model.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_model_$(2).log
+$(BUILD)/$(1)/views/amf_$(1)_$(2)_check.txt: $(BUILD)/$(1)/views/amf_$(1)_$(2).lib $(call sums,tests/check_models.tcl)
+	VARIANT=$(1) CORNER=$(2) $(LAYOUT) tests/check_models.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_check_$(2).log
+	grep '^models:' $(BUILD)/$(1)/logs/views_check_$(2).log > $$@
+endef
+
+# Constraints of one mode in one file: VARIANT MODE
+define mode_views
+$(BUILD)/$(1)/views/amf_$(2).sdc: $(call sums,constraints/$(2).sdc constraints/common.sdc flow/views/flatten_sdc.tcl)
+	@mkdir -p $$(dir $$@)
+	$(PIN) tclsh flow/views/flatten_sdc.tcl constraints/$(2).sdc $$@
+endef
+
+# Views of a revision: VARIANT
+define revision_views
+$(BUILD)/$(1)/views/amf_$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@) $(BUILD)/$(1)/logs
+	cp $$< $$@
+$(BUILD)/$(1)/views/amf_$(1).gds.txt: $(BUILD)/$(1)/views/amf_$(1).gds
+	cd $$(dir $$@) && { sha256sum $$(notdir $$<); echo "$$$$(stat -c %s $$(notdir $$<)) bytes"; } > $$(notdir $$@)
+
+$(BUILD)/$(1)/views/amf_$(1).lef: $(BUILD)/$(1)/final.odb $(call sums,flow/views/abstract.tcl $(VIEW_SCRIPTS))
+	@mkdir -p $(BUILD)/$(1)/logs
+	VARIANT=$(1) $(LAYOUT) flow/views/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_abstract.log
+$(BUILD)/$(1)/views/amf_$(1)_abstract_check.txt: $(BUILD)/$(1)/views/amf_$(1).lef $(BUILD)/$(1)/final.odb \
+  $(call sums,flow/views/check_abstract.tcl flow/views/pins.tcl)
+	$(PIN) tclsh flow/views/check_abstract.tcl $(BUILD)/$(1)/final.def $$< 2>&1 | tee $$@
+
+$(BUILD)/$(1)/views/amf_$(1).v $(BUILD)/$(1)/views/amf_$(1)_pg.v &: $(BUILD)/$(1)/final.odb \
+  $(call sums,flow/views/netlist.tcl $(VIEW_SCRIPTS))
+	@mkdir -p $(BUILD)/$(1)/logs
+	VARIANT=$(1) $(LAYOUT) flow/views/netlist.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_netlist.log
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/amf_$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb \
+  $(call sums,flow/views/parasitics.tcl $(VIEW_SCRIPTS))
+	@mkdir -p $(BUILD)/$(1)/logs
+	VARIANT=$(1) $(LAYOUT) flow/views/parasitics.tcl 2>&1 | tee $(BUILD)/$(1)/logs/views_parasitics.log
+$(foreach corner,$(CORNERS),$(eval $(call corner_views,$(1),$(corner))))
+
+$(foreach mode,func shift,$(eval $(call mode_views,$(1),$(mode))))
+
+$(BUILD)/$(1)/views/amf_$(1)_scan.md: $(BUILD)/$(1)/views/amf_$(1).v $(call sums,flow/views/scan.tcl tests/netlist.tcl)
+	$(PIN) tclsh flow/views/scan.tcl $$< $(CELL_MODELS_BLACKBOX) $(1) $$@ 2>&1 | tee $(BUILD)/$(1)/logs/views_scan.log
+
+views-$(1): $(addprefix $(BUILD)/$(1)/views/,amf_$(1).gds.txt amf_$(1)_abstract_check.txt amf_$(1).v amf_$(1)_pg.v \
+  $(foreach corner,$(CORNERS),amf_$(1)_$(corner)_check.txt) amf_func.sdc amf_shift.sdc amf_$(1)_scan.md)
+endef
+$(eval $(call revision_views,base))
+$(eval $(call revision_views,reduced))
+
+# Pin report of the reduced revision against the base
+PINS_REPORT := $(BUILD)/reduced/views/amf_reduced_pins.rst
+pin-report: $(PINS_REPORT)
+$(PINS_REPORT): $(BUILD)/base/final.odb $(BUILD)/reduced/final.odb $(call sums,tests/pin_report.tcl flow/views/pins.tcl)
+	@mkdir -p $(dir $@)
+	$(PIN) tclsh tests/pin_report.tcl $(BUILD)/base/final.def $(BUILD)/reduced/final.def $@
+
+views: views-base views-reduced pin-report
+
+# Bad inputs that the checks must refuse: a pin of the abstract moved by a
+# track, a clock-to-output arc of the slow model 10% slower, and a north pin
+# of the reduced revision moved by a track
+BAD_VIEWS := $(BUILD)/base/bad_views
+views-check-bad: $(BUILD)/base/views/amf_base.lef $(BUILD)/base/views/amf_base_ss_100C_1v60.lib
+	@mkdir -p $(BAD_VIEWS)
+	$(PIN) tclsh tests/cases/move_lef_pin.tcl $(BUILD)/base/views/amf_base.lef $(BAD_VIEWS)/moved_pin.lef
+	! $(PIN) tclsh flow/views/check_abstract.tcl $(BUILD)/base/final.def $(BAD_VIEWS)/moved_pin.lef 2>&1 \
+	  | tee $(BUILD)/base/logs/views_check_moved_pin.log
+	$(PIN) tclsh tests/cases/slow_model_arc.tcl $(BUILD)/base/views/amf_base_ss_100C_1v60.lib $(BAD_VIEWS)/slow_arc.lib
+	! MODEL=$(BAD_VIEWS)/slow_arc.lib VARIANT=base CORNER=ss_100C_1v60 $(LAYOUT) tests/check_models.tcl 2>&1 \
+	  | tee $(BUILD)/base/logs/views_check_slow_arc.log
+pin-report-bad: $(BUILD)/base/final.odb $(BUILD)/reduced/final.odb
+	@mkdir -p $(BUILD)/reduced/bad_views
+	$(PIN) tclsh tests/cases/move_pin.tcl $(BUILD)/reduced/final.def $(BUILD)/reduced/bad_views/moved_pin.def
+	! $(PIN) tclsh tests/pin_report.tcl $(BUILD)/base/final.def $(BUILD)/reduced/bad_views/moved_pin.def \
+	  $(BUILD)/reduced/bad_views/moved_pin_report.rst
