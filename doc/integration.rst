@@ -1,0 +1,206 @@
+Itri-AMF integration
+====================
+
+Itri-AMF is the acquisition memory front end of the oscilloscope chip. It sits between the front end on its north edge and the DDR controller on its south edge, sends three 256-bit streams east across the die and is programmed over the register ring on its west edge. It is one flat hard block, ``amf``, in sky130hd with eight SRAM macros, and runs at 83.3 MHz (12.0 ns) at ss_100C_1v60. Its ports, registers and behaviour are specified in the Itri-AMF interface document, and its floorplan and budgets in the Itri-AMF plan.
+
+The block comes in two revisions built from one frozen netlist. The base revision fills the planned outline. The reduced revision gives up the southern 4% of the height to the DDR controller, in case the controller's training sequencer for a second memory vendor is approved. Both have the same ports and the same function, and every pin except those on the south edge is at the same place.
+
+Views
+-----
+
+``make views`` builds the views of both revisions into ``build/amf/<revision>/views/``, where ``<revision>`` is ``base`` or ``reduced``.
+
+=================================== =========================================================================================
+File                                Contents
+=================================== =========================================================================================
+``amf_<revision>.gds``              The flow's final layout, copied unchanged, with ``amf_<revision>.gds.txt`` holding its SHA-256 and size
+``amf_<revision>.lef``              Abstract with the outline, the pins and their antenna figures, and the obstructions
+``amf_<revision>.v``                Final netlist
+``amf_<revision>_pg.v``             Final netlist with the VDD and VSS connections, for LVS
+``amf_<revision>_<corner>.spef``    Parasitics of the final layout at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``amf_<revision>_<corner>.lib``     Timing model of the block at that corner
+``amf_func.sdc``, ``amf_shift.sdc`` The block's constraints of the functional and the scan shift mode, each in one file
+``amf_<revision>_scan.md``          Scan chains and test protocol, traced from the final netlist
+``amf_reduced_pins.rst``            Every pin of the reduced revision against the base
+=================================== =========================================================================================
+
+The build checks its own views. Every pin of the abstract must equal the final DEF's in name, layer and box. Each timing model must agree with the layout's own timing within 15 ps, at eleven ports on the four edges, for setup, hold and clock-to-output. The pin report must find the kept pins in place and the south pins raised with the edge. ``make views-check-bad`` and ``make pin-report-bad`` show each check refusing a damaged input.
+
+Outline and pins
+----------------
+
+=========== ===================== ====================================== ==============================
+Revision    Outline (um)          Utilization                            Run
+=========== ===================== ====================================== ==============================
+Base        4,798.26 x 1,604.80   42.7%                                  ``signoff-2``
+Reduced     4,798.26 x 1,539.52   45.2% (at most 48%)                    flow's own report (README)
+=========== ===================== ====================================== ==============================
+
+Signal pins on the north and south edges are met2 shapes of 0.14 x 0.49 um, and those on the east and west edges are met3 shapes of 0.8 x 0.3 um, each at the die's edge. The supply pins are the ends of the block's straps, 1.6 x 2.0 um on met4 on the north edge and 2.0 x 3.2 um on met5 on the east and west edges. Positions below are the centres of the pins, along the edge from the west end (north and south) or as depth below the north edge (east and west). They hold for both revisions.
+
+North edge, to the front end:
+
+=================== ====== ======= ====================
+Group               Pins   Layer   Span (um from west)
+=================== ====== ======= ====================
+``acq_valid``       8      met2    452.4 to 3,376.2
+``acq_data``        256    met2    457.9 to 3,438.7
+``acq_mark``        16     met2    454.3 to 3,379.9
+VDD, VSS            80, 80 met4    24.2 to 4,760.0
+=================== ====== ======= ====================
+
+Each lane's valid, 32 data pins and two marks sit together, and each pair of lanes sits above the write channel that its two macros share, lanes 0 and 1 at the west end.
+
+South edge, to the DDR controller:
+
+=================== ====== ======= ====================
+Group               Pins   Layer   Span (um from west)
+=================== ====== ======= ====================
+``m_axi_w*``        291    met2    2,566.6 to 2,833.4
+``m_axi_aw*``       49     met2    2,838.4 to 2,882.6
+``m_axi_b*``        6      met2    2,887.7 to 2,892.3
+``clk``, ``rst_n``  2      met2    2,897.3 and 2,898.2
+``m_axi_ar*``       49     met2    2,902.8 to 2,947.0
+``m_axi_r*``        263    met2    2,952.1 to 3,193.1
+=================== ====== ======= ====================
+
+The south edge has no supply pin.
+
+East edge, to the three consumers:
+
+=================== ====== ======= =====================
+Group               Pins   Layer   Depth (um from north)
+=================== ====== ======= =====================
+``meas_t*``         323    met3    105.1 to 543.0
+``host_t*``         323    met3    550.5 to 988.4
+``disp_t*``         323    met3    995.9 to 1,433.8
+VDD, VSS            28, 28 met5    26.1 to 1,522.1
+=================== ====== ======= =====================
+
+West edge, to the register ring and the tester:
+
+======================================= ====== ======= =====================
+Group                                   Pins   Layer   Depth (um from north)
+======================================= ====== ======= =====================
+``test_mode``                           1      met3    695.3
+``scan_out``                            16     met3    698.0 to 738.8
+``scan_in``                             16     met3    741.5 to 782.3
+``scan_en``                             1      met3    785.1
+``ring_rst_n``                          1      met3    793.9
+``ring_out_valid``, ``ring_out_data``   9      met3    796.6 to 818.4
+``ring_in_valid``, ``ring_in_data``     9      met3    821.1 to 842.9
+``ring_clk``                            1      met3    845.6
+VDD, VSS                                28, 28 met5    26.1 to 1,522.1
+======================================= ====== ======= =====================
+
+No east or west pin lies in the southern 4%, and neither edge changes between the revisions.
+
+Layers over the block
+---------------------
+
+Route nothing over the block. Its signals use met1 to met5, and its supply grid has met4 straps running north-south and met5 straps running east-west over the whole die. No layer is free. The abstract therefore closes every layer over the whole outline (``write_abstract_lef -bloat_occupied_layers``) rather than listing the block's wires with gaps between them, which no check has cleared for a parent's wires. Reach each pin from outside the outline on its own layer.
+
+Clocks
+------
+
+``clk`` enters on the south edge among the AXI pins and ``ring_clk`` on the west edge. ``clk`` drives a designed tree: a trunk from a root buffer beside the pin to the die's centre, matched branches to taps in every region, and leaf trees below the taps. ``ring_clk`` has a small tree in the west end.
+
+============================================== ================ ================ ================ ==============
+Figure                                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     Run
+============================================== ================ ================ ================ ==============
+``clk`` insertion delay, base                  6.45 ns          **[gap]**        **[gap]**        ``signoff-2``
+``clk`` skew over all registers, base          0.45 ns          **[gap]**        **[gap]**        ``signoff-2``
+``clk`` skew at the port registers, base       0.195 ns         0.100 ns         0.066 ns         ``signoff-2``
+``clk`` mean insertion delay, reduced          **[gap]**        **[gap]**        **[gap]**
+``ring_clk`` mean insertion delay, both        **[gap]**        **[gap]**        **[gap]**
+============================================== ================ ================ ================ ==============
+
+The figures of ``signoff-2`` come from the layout of commit 5d0adca, before the RTL freeze. The gaps are the mean register arrival and spread of the final layouts, which no run has recorded yet. The timing models carry the insertion delay of the final layouts at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``).
+
+The block's port budgets count from the mean clock arrival at its registers, not from its clock pin. Every register on a port path arrives within 300 ps of that mean at every corner. Balance the ``clk`` pin as a clock sink with its own insertion delay equal to the block's mean, so that the block's registers see each edge when the registers of the front end, the DDR controller and the consumers do. The same holds for ``ring_clk`` against the ring's neighbours. Because the insertion delay changes with the corner, balance it at every corner, and use the models' clock tree arcs of that corner. If you instead align the clock at the pin, every input loses the insertion delay from its hold margin, about 5 ns at ss.
+
+Port timing and the timing models
+---------------------------------
+
+========================================== ================================ ===================================
+Ports                                      Budget (input and output delay)  Clock
+========================================== ================================ ===================================
+North, ``acq_*``                           4.8 ns input                     ``clk``
+South, ``m_axi_*``                         5.4 ns input and output          ``clk``
+East, ``meas_*``, ``host_*``, ``disp_*``   6.6 ns input and output          ``clk``
+West, ``ring_*``                           16 ns input and output, of 40 ns ``ring_clk``
+West, ``scan_*``                           4.8 ns input and output          ``clk``, ``ring_clk`` for chain 15
+========================================== ================================ ===================================
+
+The minimum input and output delays are 0 ns. The block is timed with a ``sky130_fd_sc_hd__buf_4`` driving every input, 10 fF on every output and 20 fF on the stream outputs, 0.36 ns of setup and 0.05 ns of hold uncertainty, and 5% derates, early and late, on cells and wires (10% on the macros, which have a typical view only).
+
+Each timing model was written in a session of its own, with only its corner loaded, from the routed layout with that corner's parasitics and the functional constraints. The clock ports were left undriven, because your timing adds your own clock driver's delay. Use the models as follows:
+
+* Keep your 5% derates on the block's instance. The models' delay arcs (clock-to-output and the clock tree arcs) carry no derate of their own, and the model check applies the constraints' 5% to them before comparing.
+* Their setup and hold tables already include the block's own on-chip variation, since setup and hold checks take no cell derate.
+* The models describe the functional mode only, with ``scan_en`` and ``test_mode`` at 0. For the shift mode, or for timing across the boundary to the picosecond, time the block flat from ``amf_<revision>_pg.v`` or ``amf_<revision>.v`` with its SPEF and ``amf_shift.sdc`` or ``amf_func.sdc``.
+
+Both SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which places the port budgets at the registers' mean arrival. Flat timing needs that file, or those lines replaced by your own reference to the mean arrival.
+
+Resets
+------
+
+``rst_n`` resets the core and is also the reset of the AXI interface (ARESETn), shared with the DDR controller. Drive both from one net, so that a core reset clears both ends of every burst. ``ring_rst_n`` resets the register ring node. Both assert asynchronously and are released through a two-flop synchronizer in their own clock. Their release needs no timing from you. Every VALID and READY that the block drives is 0 from the assertion of ``rst_n`` until after its release, and every port may transfer in the first cycle after the block's reset ends. The minimum length of each reset, and what each does alone, are given in the Itri-AMF interface document, section Resets.
+
+In test mode (``test_mode`` at 1) the synchronizers pass the reset pins straight through to the flip-flops.
+
+Supply and power
+----------------
+
+The block has one supply pair, VDD and VSS (1.8 V nominal). Connect the chip's grid at the supply pins alone: the met5 strap ends on the east and west edges (28 of each net on each edge) and the met4 strap ends on the north edge (80 of each net). The block's static drop was computed with its feed at exactly those points. The met5 straps stop above the southern 4%, and the same pins serve both revisions.
+
+=============================================== ========================================= ==============
+Figure                                          Value                                     Run
+=============================================== ========================================= ==============
+Static drop, VSS                                1.46% (26.3 mV) of 1.8 V                  ``signoff-2``
+Static drop, VDD                                0.68%                                     ``signoff-2``
+Power on the workload at tt_025C_1v80           155.3 mW                                  ``signoff-2``
+Of it in the eight macros                       101 mW                                    ``signoff-2``
+=============================================== ========================================= ==============
+
+The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.3 mV.
+
+Test mode and scan
+------------------
+
+Every flip-flop is a scan flip-flop on one of 16 chains. Chains 0 to 14 shift on ``clk`` and hold 1,090 or 1,091 flip-flops each, and chain 15 shifts on ``ring_clk`` with 730 flip-flops, 17,091 in all (scan description of each revision). No chain crosses between the clocks, and no chain inverts its data. The scan description in the views lists each chain with its pins.
+
+=============== ================== ================== ==================
+Port            Shift              Capture            Functional
+=============== ================== ================== ==================
+``test_mode``   1                  1                  0
+``scan_en``     1                  0                  0
+``rst_n``       1                  1                  system reset
+``ring_rst_n``  1                  1                  system reset
+``clk``         25 MHz             pulse              83.3 MHz
+``ring_clk``    25 MHz             pulse              25 MHz
+=============== ================== ================== ==================
+
+Hold both resets inactive while the chains shift, because with ``test_mode`` at 1 an asserted reset clears the flip-flops directly. ``scan_en`` is also the test enable of every clock gate, and every flip-flop shifts. Read a chain's last captured bit once ``scan_en`` is 1 again, before the first shift edge, because ``scan_out`` is 0 while ``scan_en`` is 0. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
+
+The reduced revision
+--------------------
+
+The reduced revision is placed and routed from the base's scan-inserted netlist, unchanged, in an outline whose south edge rises by 4% of the core's height, rounded up to whole rows: 24 rows of 2.72 um, 65.28 um. The rows, taps and supply rails of that strip are removed, the straps that crossed into it are cut at the new edge, and the south pins move north with the edge at their own x and in their own order. In the base revision the strip holds only rows of cells, because the plan kept the clock root, every met5 strap and every east and west pin above it.
+
+The pin report of the final layouts finds all 1,305 north, east and west pins, supply pins included, exactly at their base positions, and the 660 south pins raised by 65.28 um at their x and in their order, with no difference. The README records the same result of ``make check-pins``.
+
+To change revisions in the chip, swap the GDS, LEF, netlists, SPEF and models, and raise the DDR controller's connections to the south pins by 65.28 um. Nothing on the other three edges moves.
+
+The reduced revision's die starts 65.28 um above the origin of its GDS, which is the design's origin. Its abstract counts from the die's lower left corner and gives the offset in its FOREIGN statement (``FOREIGN amf 0 -65.28``). If your tools do not apply a FOREIGN offset, place the GDS cell 65.28 um below the macro's origin.
+
+The reduced revision was routed with setup at +0.31 ns at ss and hold at +0.08 ns at ff from the flow's own timing (README), and has not been through sign-off.
+
+Known limits
+------------
+
+* The block is not signed off. The base revision's last whole sign-off run (``signoff-2``) was on a layout from before the RTL freeze. The frozen RTL's layout (``route-4``) passed the timing, clock and RTL checks with +0.394 ns of setup and +0.091 ns of hold slack, with three items open: one macro data net over its antenna ratio by 3%, slew of up to 2.07 ns on 127 pins of the reset buffer trees at ss, and npc.2 DRC markers at tie cells. DRC, LVS, IR drop and power have not run on ``route-4``.
+* The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
+* The timing models hold the functional mode only. Scan timing at the chip level needs flat timing with ``amf_shift.sdc``.
+* The models agree with the layout within 15 ps at the eleven ports that the check reads. Other ports are written by the same command from the same session but are not compared one by one.
+* The scan shift simulation and the four-state reset simulation have run on the base netlist only.
