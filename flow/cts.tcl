@@ -35,7 +35,8 @@ foreach gate $gates { $gate swapMaster $gate_master }
 # of the ring clock see their latency and balance against it
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
-  -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
+  -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none \
+  -distance_between_buffers $gated_tree_span
 clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] \
   -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
 set_placement_padding -masters $padded_cells -left 1 -right 1

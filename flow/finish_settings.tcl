@@ -34,6 +34,10 @@ set tap_spread_limit 0.300
 set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]
 set leaf_max_skew 0.150
 set leaf_max_slew 0.200
+
+# Longest wire in a tree behind a clock gate. Without a limit the roots of
+# the larger gated trees drove 0.52 ns edges at ss into their leaf buffers.
+set gated_tree_span 250.0
 set clock_gate_cell ${cell_lib}__sdlclkp_4
 
 # Buffer trees of scan_en and the resets
