@@ -133,14 +133,26 @@ readme-picture: $(BUILD)/base/final.odb flow/readme_picture.tcl
 model:
 	models/run.sh
 
-# Sign-off of the base revision from a clean checkout: the layout to GDS, the
-# project's own checks of what the sign-off command does not measure, then
-# the command itself
-signoff: base check-floorplan scan-sim xprop
-	$(LAYOUT) flow/utilization.tcl 2>&1 | tee $(BUILD)/base/logs/utilization_signoff.log
-	signoff run signoff/amf.toml -j $(THREADS) --out build/signoff/base
+# Sign-off of both revisions from a clean checkout: the two layouts side by
+# side, the project's own checks of what the sign-off command does not
+# measure, the hand-off views, then the command on each revision in turn.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+.PHONY: layouts own-checks
+layouts:
+	$(MAKE) -j2 base reduced
+own-checks: layouts
+	$(MAKE) check-floorplan check-pins scan-sim xprop scan-sim-reduced xprop-reduced views
+signoff: own-checks
+	status=0; \
+	signoff run signoff/amf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/base || status=1; \
+	signoff run signoff/amf.toml -D variant=reduced -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/reduced || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 include flow/finish.mk
+include flow/views.mk
+include flow/pictures.mk
 include tests/tests.mk
