@@ -3,7 +3,8 @@
 REDUCED := $(BUILD)/reduced
 
 # The reduced revision runs beside the base on cores of its own, each at a
-# fixed thread count, so that both repeat exactly
+# fixed thread count, so that both repeat exactly. Recipes written by the
+# defines below expand the pinned commands when they run.
 REDUCED_CPUS ?= 8-11
 REDUCED_THREADS ?= 4
 $(REDUCED)/%: CPUS = $(REDUCED_CPUS)
@@ -26,14 +27,14 @@ LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_f
 define finish_stage
 $(BUILD)/$(2)/$(1).odb: $(call sums,flow/$(or $(4),$(1)).tcl $(FINISH) $(3))
 	@mkdir -p $(BUILD)/$(2)/logs
-	VARIANT=$(2) $(LAYOUT) flow/$(or $(4),$(1)).tcl 2>&1 | tee $(BUILD)/$(2)/logs/$(1).log
+	VARIANT=$(2) $$(LAYOUT) flow/$(or $(4),$(1)).tcl 2>&1 | tee $(BUILD)/$(2)/logs/$(1).log
 endef
 
 # Reports whose failure stops the revision: REPORT VARIANT SCRIPT INPUTS
 define finish_report
 $(BUILD)/$(2)/$(1).txt: $(call sums,$(3) $(FINISH) $(4))
 	@mkdir -p $(BUILD)/$(2)/logs
-	VARIANT=$(2) $(LAYOUT) $(3) 2>&1 | tee $(BUILD)/$(2)/logs/$(1).log
+	VARIANT=$(2) $$(LAYOUT) $(3) 2>&1 | tee $(BUILD)/$(2)/logs/$(1).log
 	grep -v '^\[INFO' $(BUILD)/$(2)/logs/$(1).log > $$@
 endef
 
@@ -45,17 +46,17 @@ $(eval $(call finish_stage,cts,$(1),$(TREE) $(BUILD)/$(1)/trunk.odb $(BUILD)/$(1
 $(eval $(call finish_stage,groute,$(1),$(BUILD)/$(1)/cts.odb))
 $(eval $(call finish_stage,route,$(1),$(BUILD)/$(1)/groute.odb))
 $(BUILD)/$(1)/route_ss_100C_1v60.spef: $(call sums,flow/extract.tcl $(FINISH) $(BUILD)/$(1)/route.odb)
-	VARIANT=$(1) STAGE=route $(LAYOUT) flow/extract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/extract.log
+	VARIANT=$(1) STAGE=route $$(LAYOUT) flow/extract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/extract.log
 $(eval $(call finish_stage,eco,$(1),$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_ss_100C_1v60.spef))
 $(BUILD)/$(1)/antenna_pins.txt: $(call sums,flow/antennas.tcl $(BUILD)/$(1)/eco.odb)
-	VARIANT=$(1) $(PIN) openroad -no_splash -exit flow/antennas.tcl 2>&1 | tee $(BUILD)/$(1)/logs/antennas.log
+	VARIANT=$(1) $$(PIN) openroad -no_splash -exit flow/antennas.tcl 2>&1 | tee $(BUILD)/$(1)/logs/antennas.log
 $(eval $(call finish_stage,final,$(1),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/antenna_pins.txt,finish))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py flow/finish.mk
 	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|" \
 	  -e "s|layer_map('|layer_map($(FILL_LAYERS)'|" $(KLAYOUT_TECH) > $(BUILD)/$(1)/klayout.lyt
-	$(PIN) $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/klayout.lyt $(BUILD)/$(1)/final.def $$@ $(CELL_GDS) 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	$$(PIN) $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/klayout.lyt $(BUILD)/$(1)/final.def $$@ $(CELL_GDS) 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/route_picture.tcl
-	VARIANT=$(1) QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(BUILD)/$(1)/logs/picture.log
+	VARIANT=$(1) QT_QPA_PLATFORM=offscreen $$(PIN) openroad -gui -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(BUILD)/$(1)/logs/picture.log
 $(eval $(call finish_report,clocks,$(1),flow/clock_report.tcl,$(TREE) $(BUILD)/$(1)/final.odb))
 $(eval $(call finish_report,utilization,$(1),flow/utilization.tcl,$(BUILD)/$(1)/final.odb))
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png $(BUILD)/$(1)/clocks.txt $(BUILD)/$(1)/utilization.txt
