@@ -7,8 +7,8 @@ read_lef $cell_lef
 read_lef $macro_lef
 read_def $run/eco.def
 
-# The router's own check passes nets that this one fails by a few percent,
-# so the gate pins that this one names get a diode in the finishing stage.
+# Check the routed layout again from its DEF, as sign-off reads it, and give
+# each gate pin that it names a diode in the finishing stage
 check_antennas -report_file $run/eco_antennas_check.rpt
 set stream [open $run/eco_antennas_check.rpt]
 set pins {}

@@ -49,7 +49,7 @@ $(BUILD)/$(1)/route_ss_100C_1v60.spef: $(call sums,flow/extract.tcl $(FINISH) $(
 	VARIANT=$(1) STAGE=route $$(LAYOUT) flow/extract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/extract.log
 $(eval $(call finish_stage,eco,$(1),$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_ss_100C_1v60.spef))
 $(BUILD)/$(1)/antenna_pins.txt: $(call sums,flow/antennas.tcl $(BUILD)/$(1)/eco.odb)
-	VARIANT=$(1) $$(PIN) openroad -no_splash -exit flow/antennas.tcl 2>&1 | tee $(BUILD)/$(1)/logs/antennas.log
+	VARIANT=$(1) $$(LAYOUT) flow/antennas.tcl 2>&1 | tee $(BUILD)/$(1)/logs/antennas.log
 $(eval $(call finish_stage,final,$(1),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/antenna_pins.txt,finish))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py flow/finish.mk
 	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|" \
