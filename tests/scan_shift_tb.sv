@@ -15,15 +15,18 @@ module scan_shift_tb;
 
   int length [CHAINS];
   bit inverted [CHAINS];
-  int shifts;
+  int shifts [2];
   logic stimulus [CHAINS][SHIFTS_MAX];
   logic observed [CHAINS][SHIFTS_MAX];
 
-  // Shift clocks at 25 MHz, ring_clk a quarter period behind clk
-  always #20 clk = ~clk;
+  // Run clk at 83.3 MHz and ring_clk at 26.5 MHz, a ratio of 3.14, from an
+  // offset of 7.3 ns. Their edges drift against each other, so a flip-flop
+  // that is stitched into one chain but clocked by the other clock drops or
+  // passes on bits and breaks its chain.
+  always #6 clk = ~clk;
   initial begin
-    #10;
-    forever #20 ring_clk = ~ring_clk;
+    #7.3;
+    forever #18.85 ring_clk = ~ring_clk;
   end
 
   // Hold the block in shift with both resets inactive and the functional
@@ -79,16 +82,19 @@ module scan_shift_tb;
 
   // Build each chain's pattern: a walking one in groups of 16 bits, then
   // bits of a 32-bit LFSR seeded by the chain number, so that no two chains
-  // carry the same sequence
+  // carry the same sequence. Each clock shifts twice its longest chain and a
+  // window.
   task automatic build_patterns();
-    int longest = 0;
-    foreach (length[k]) if (length[k] > longest) longest = length[k];
-    shifts = 2 * longest + WINDOW;
-    if (shifts > SHIFTS_MAX) $fatal(1, "scan shift: a chain of %0d flip-flops is too long", longest);
+    int longest [2] = '{0, 0};
+    foreach (length[k]) if (length[k] > longest[k == RING_CHAIN]) longest[k == RING_CHAIN] = length[k];
+    foreach (shifts[ring]) begin
+      shifts[ring] = 2 * longest[ring] + WINDOW;
+      if (shifts[ring] > SHIFTS_MAX) $fatal(1, "scan shift: a chain of %0d flip-flops is too long", longest[ring]);
+    end
     for (int k = 0; k < CHAINS; k++) begin
       logic [31:0] lfsr = 32'h9e37_79b9 ^ (32'(k + 1) * 32'h0101_0101);
-      for (int index = 0; index < shifts; index++) begin
-        if (index < longest) begin
+      for (int index = 0; index < shifts[k == RING_CHAIN]; index++) begin
+        if (index < longest[k == RING_CHAIN]) begin
           stimulus[k][index] = (index % 16) == ((index / 16 + k) % 16);
         end else begin
           stimulus[k][index] = lfsr[0];
@@ -98,29 +104,31 @@ module scan_shift_tb;
     end
   endtask
 
-  // Shift the chains of one clock: apply a bit before each rising edge, and
-  // read scan_out at the falling edge after it
+  // Shift the chains of one clock while the other clock runs: apply a bit
+  // before each rising edge, and read scan_out at the falling edge after it
   task automatic shift(input bit ring);
+    string name = ring ? "ring_clk" : "clk";
     for (int k = 0; k < CHAINS; k++) begin
       if ((k == RING_CHAIN) == ring) scan_in[k] = stimulus[k][0];
     end
-    for (int edge_count = 1; edge_count <= shifts; edge_count++) begin
+    for (int edge_count = 1; edge_count <= shifts[ring]; edge_count++) begin
       if (ring) @(negedge ring_clk);
       else @(negedge clk);
       for (int k = 0; k < CHAINS; k++) begin
         if ((k == RING_CHAIN) != ring) continue;
         observed[k][edge_count - 1] = scan_out[k];
-        if (edge_count < shifts) scan_in[k] = stimulus[k][edge_count];
+        if (edge_count < shifts[ring]) scan_in[k] = stimulus[k][edge_count];
       end
-      if (!ring && edge_count % 500 == 0) $display("scan shift: %0d of %0d shifts", edge_count, shifts);
+      if (edge_count % 500 == 0) $display("scan shift: %0d of %0d shifts on %s", edge_count, shifts[ring], name);
     end
   endtask
 
   // Smallest delay at which scan_out repeats the pattern to the end, or -1
   function automatic int measure(int k);
-    for (int delay = 1; delay <= shifts - WINDOW; delay++) begin
+    int count = shifts[k == RING_CHAIN];
+    for (int delay = 1; delay <= count - WINDOW; delay++) begin
       bit match = 1'b1;
-      for (int edge_count = delay; edge_count <= shifts && match; edge_count++) begin
+      for (int edge_count = delay; edge_count <= count && match; edge_count++) begin
         if ((observed[k][edge_count - 1] ^ inverted[k]) !== stimulus[k][edge_count - delay]) match = 1'b0;
       end
       if (match) return delay;
@@ -136,7 +144,7 @@ module scan_shift_tb;
     failed = 0;
     read_lengths();
     build_patterns();
-    $display("scan shift: %0d shifts on every chain", shifts);
+    $display("scan shift: %0d shifts on clk, %0d on ring_clk, both clocks running", shifts[0], shifts[1]);
 
     fork
       shift(1'b0);

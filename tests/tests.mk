@@ -6,7 +6,7 @@ CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
 CELL_OUTPUTS := $(CELL_MODELS)/sky130_fd_sc_hd__blackbox.v
 GATE_LEVEL := tests/models/kit_cells.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/$(MACRO).sv
 
-.PHONY: scan-sim scan-sim-bad xprop xprop-bad
+.PHONY: scan-sim scan-sim-bad xprop xprop-bad scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced
 
 # Scan shift through every chain, against the lengths traced in the netlist
 scan-sim: $(SIM_NETLIST)
@@ -15,7 +15,7 @@ scan-sim: $(SIM_NETLIST)
 	$(call SIMULATE,scan_shift_tb,$(GATE_LEVEL) $< tests/scan_shift_tb.sv,+lengths=$(SIM_BUILD)/lengths.txt) 2>&1 \
 	  | tee $(SIM_BUILD)/scan_sim.log
 
-# The same on a copy with one chain cut, which must fail
+# The same on a copy with one chain cut, which must fail in that chain
 scan-sim-bad: $(SIM_NETLIST)
 	@mkdir -p $(SIM_BUILD)
 	tclsh tests/cases/cut_chain.tcl $< $(CELL_OUTPUTS) $(SIM_BUILD)/cut_chain.v
@@ -23,6 +23,20 @@ scan-sim-bad: $(SIM_NETLIST)
 	  | tee $(SIM_BUILD)/cut_chain_chains.log
 	! $(call SIMULATE,scan_shift_tb,$(GATE_LEVEL) $(SIM_BUILD)/cut_chain.v tests/scan_shift_tb.sv,+lengths=$(SIM_BUILD)/cut_chain_lengths.txt) 2>&1 \
 	  | tee $(SIM_BUILD)/cut_chain_sim.log
+	grep -Eq 'scan shift: +7 .*FAIL' $(SIM_BUILD)/cut_chain_sim.log
+	$(call WRONG_CLOCK,0,first)
+	$(call WRONG_CLOCK,15,middle)
+
+# A copy with one flip-flop of a chain clocked by the other chain's clock,
+# which must fail in that chain: WRONG_CLOCK CHAIN PLACE
+define WRONG_CLOCK
+tclsh tests/cases/wrong_clock.tcl $< $(CELL_OUTPUTS) $(SIM_BUILD)/wrong_clock_$(1).v $(1) $(2)
+tclsh tests/scan_chains.tcl $(SIM_BUILD)/wrong_clock_$(1).v $(CELL_OUTPUTS) $(SIM_BUILD)/wrong_clock_$(1)_lengths.txt 2>&1 \
+  | tee $(SIM_BUILD)/wrong_clock_$(1)_chains.log
+! $(call SIMULATE,scan_shift_tb,$(GATE_LEVEL) $(SIM_BUILD)/wrong_clock_$(1).v tests/scan_shift_tb.sv,+lengths=$(SIM_BUILD)/wrong_clock_$(1)_lengths.txt) 2>&1 \
+  | tee $(SIM_BUILD)/wrong_clock_$(1)_sim.log
+grep -Eq 'scan shift: +$(1) .*FAIL' $(SIM_BUILD)/wrong_clock_$(1)_sim.log
+endef
 
 # Control outputs after both resets, from unknown flip-flops
 xprop: $(SIM_NETLIST)
@@ -36,3 +50,7 @@ xprop-bad: $(SIM_NETLIST)
 	tclsh tests/cases/untied_reset.tcl $< $(CELL_OUTPUTS) $(SIM_BUILD)/untied_reset.v
 	! $(call SIMULATE,reset_x_tb,$(GATE_LEVEL) $(SIM_BUILD)/untied_reset.v tests/reset_x_tb.sv) 2>&1 \
 	  | tee $(SIM_BUILD)/untied_reset_xprop.log
+
+# The same four on the reduced revision, in a folder of their own
+scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced:
+	$(MAKE) --no-print-directory SIM_NETLIST=$(BUILD)/reduced/final.v SIM_BUILD=$(SIM_BUILD)/reduced $(@:-reduced=)
