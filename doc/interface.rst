@@ -289,7 +289,7 @@ Bits  Field
 Display decimator
 -----------------
 
-Writing CONTROL.DISP_START starts a span. The decimator finds the table entry whose sequence number is DISP_SEQ. If there is none, it sends one beat with ``tkeep`` all zero, ``tlast`` and ERROR, and sets STATUS.DISP_ERROR. Otherwise it copies the trigger row T and reads DISP_COLUMNS columns of DISP_ROWS rows each from row T + DISP_OFFSET. A start below row 0 is clamped to row 0 and sets START_CUT. A DISP_START that comes while a span is being sent is ignored.
+Writing CONTROL.DISP_START starts a span. The decimator finds the table entry whose sequence number is DISP_SEQ. If there is none, it sends one beat with ``tkeep`` all zero, ``tlast`` and ERROR, and sets STATUS.DISP_ERROR. Otherwise it copies the trigger row T and reads DISP_COLUMNS columns of DISP_ROWS rows each from row T + DISP_OFFSET. A start below row 0 is clamped to row 0 and sets START_CUT.
 
 For each column it sends one beat. Channel c fills bits 32c+31:32c, with the minimum of the column's samples in bits 32c+15:32c and the maximum in bits 32c+31:32c+16, each a 12-bit sample sign-extended to 16 bits. Both samples of every word count. ``tkeep`` is all ones, and the last column carries ``tlast``.
 
@@ -305,6 +305,10 @@ Bits  Field
 15:11 0
 31:16 Column index of this beat, from 0 (0 on a CUT or ERROR beat)
 ===== =====================================================================
+
+The decimator sends one span at a time. It is busy from the DISP_START that it takes until it has passed the span's last beat, or its error record, to the stream's two output registers. A DISP_START that reaches the core while the decimator is busy is ignored. One that reaches it later starts the next span at once, even while ``disp_tready`` is low and beats of the previous span still wait at the pins. The next span's beats follow them in order, and no beat of either span is lost, repeated or changed.
+
+Seen at the pins, the decimator is free as soon as they hold the span's last beat. It is busy while they hold no beat before the span has ended, and while two or more beats of the span follow the one that they hold. When exactly one beat follows, a DISP_START is taken only if that beat has already been passed to the output registers. Wait for ``tlast`` at the pins before you send a DISP_START that must be taken.
 
 Requests that meet
 ------------------
