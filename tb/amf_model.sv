@@ -51,6 +51,16 @@ package amf_model_pkg;
   localparam int EXPECT_ERROR = 1;
   localparam int EXPECT_EITHER = 2;
 
+  // Outcome of a DISP_START
+  localparam int START_TAKEN = 0;
+  localparam int START_IGNORED = 1;
+  localparam int START_EITHER = 2;
+
+  // Decimator state as the disp pins show it
+  localparam int DECIMATOR_FREE = 0;
+  localparam int DECIMATOR_BUSY = 1;
+  localparam int DECIMATOR_UNKNOWN = 2;
+
   function automatic bit is_control(int address);
     return address >= REG_CONTROL && address <= REG_DISP_ROWS;
   endfunction
@@ -291,6 +301,12 @@ package amf_model_pkg;
     amf_span_request span_requests[$];
     int stream_beats[3];
 
+    // Beats of each span taken and not yet ended (0 where the count is not
+    // known), and the decimator's state at each cycle where it changed
+    int span_beats[$];
+    longint decimator_cycle[$];
+    int decimator_state[$];
+
     // Results of the resolved windows
     int seq_row[int];
     int seq_entry[int];
@@ -402,6 +418,7 @@ package amf_model_pkg;
       finish_epoch(0, 0, 0, 0, 0, 0, 0);
       check_spans(0);
       span_requests.delete();
+      span_beats.delete();
       foreach (open_packet[k]) open_packet[k] = null;
       seq_base_known = 1;
       seq_base = 0;
@@ -562,6 +579,7 @@ package amf_model_pkg;
         for (int w = 0; w < words; w++) packet.words.push_back(data[32 * w +: 32]);
         if (last && keep == 0) packet.last_empty = 1;
       end
+      if (last && stream == DISP && span_beats.size() > 0) void'(span_beats.pop_front());
       if (last) begin
         packet.user_last = user;
         packet.last_cycle = cycle;
@@ -608,8 +626,12 @@ package amf_model_pkg;
       return stream == MEAS ? "meas" : stream == HOST ? "host" : "disp";
     endfunction
 
-    function void request_span(int kind, bit [7:0] seq, int offset, int columns, int rows, longint cycle);
+    // A span that opens is counted as taken by the decimator from now on. One
+    // whose record has already ended does not open.
+    function void request_span(int kind, bit [7:0] seq, int offset, int columns, int rows, longint cycle,
+                               bit opens = 1);
       amf_span_request request = new();
+      if (opens) span_beats.push_back(kind == EXPECT_SPAN ? columns : kind == EXPECT_ERROR ? 1 : 0);
       request.kind = kind;
       request.seq = seq;
       request.offset = offset;
@@ -617,6 +639,46 @@ package amf_model_pkg;
       request.rows = rows;
       request.cycle = cycle;
       span_requests.push_back(request);
+    endfunction
+
+    // The decimator is busy until it has passed the last beat of its span to
+    // the two output registers. So it is free while the pins hold that beat,
+    // and busy while they hold nothing or a beat with two or more behind it.
+    // With one behind, the last beat may or may not have been passed yet. The
+    // beat count is exact only for a span that is not cut.
+    function void display_pins(longint at_cycle, bit valid, bit last);
+      int taken = open_packet[DISP] == null ? 0 : open_packet[DISP].beats;
+      int behind;
+      int state;
+      if (span_beats.size() == 0) state = DECIMATOR_FREE;
+      else if (span_beats.size() > 1 || span_beats[0] == 0) state = DECIMATOR_UNKNOWN;
+      else if (!valid) state = DECIMATOR_BUSY;
+      else begin
+        behind = span_beats[0] - taken - 1;
+        if (behind == 0 && last) state = DECIMATOR_FREE;
+        else if (behind >= 2 && !last) state = DECIMATOR_BUSY;
+        else state = DECIMATOR_UNKNOWN;
+      end
+      if (decimator_state.size() == 0 || decimator_state[decimator_state.size() - 1] != state) begin
+        decimator_cycle.push_back(at_cycle);
+        decimator_state.push_back(state);
+      end
+    endfunction
+
+    // A DISP_START that reaches the core between the two cycles is taken if
+    // the decimator is free in every one of them, and ignored if it is busy
+    // in every one
+    function int display_start_outcome(longint from_cycle, longint to_cycle);
+      bit seen[3] = '{default: 0};
+      int state = DECIMATOR_FREE;
+      for (int i = 0; i < decimator_cycle.size(); i++) begin
+        if (decimator_cycle[i] <= from_cycle) state = decimator_state[i];
+        else if (decimator_cycle[i] <= to_cycle) seen[decimator_state[i]] = 1;
+      end
+      seen[state] = 1;
+      if (seen[DECIMATOR_FREE] && !seen[DECIMATOR_BUSY] && !seen[DECIMATOR_UNKNOWN]) return START_TAKEN;
+      if (seen[DECIMATOR_BUSY] && !seen[DECIMATOR_FREE] && !seen[DECIMATOR_UNKNOWN]) return START_IGNORED;
+      return START_EITHER;
     endfunction
 
     // Expected words of one row under a mask

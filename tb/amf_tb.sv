@@ -632,6 +632,7 @@ module amf_tb;
 
   int ready_percent[3] = '{default: 80};
   bit ready_hold[3] = '{default: 0};
+  int ready_allow[3] = '{default: 0};
   bit sink_waiting[3] = '{default: 0};
   bit [320:0] sink_payload[3];
   int stream_beats[3] = '{default: 0};
@@ -654,7 +655,9 @@ module amf_tb;
                                 sink_payload[k][31:0], payload[31:0]));
         if (core_out_of_reset)
           model.check(!$isunknown(stream_tvalid[k]), $sformatf("%s tvalid unknown", model.stream_name(k)));
+        if (k == DISP) model.display_pins(cycle, stream_tvalid[k] === 1'b1, stream_tlast[k] === 1'b1);
         if (stream_tvalid[k] === 1'b1 && stream_tready[k]) begin
+          if (ready_hold[k] && ready_allow[k] > 0) ready_allow[k]--;
           stream_beats[k]++;
           model.stream_beat(k, stream_tdata[k], stream_tkeep[k], stream_tlast[k], stream_tuser[k], cycle);
           sink_waiting[k] = 0;
@@ -662,7 +665,9 @@ module amf_tb;
           sink_waiting[k] = 1;
           sink_payload[k] = payload;
         end
-        stream_tready[k] <= !ready_hold[k] && sink_rng.chance(ready_percent[k]);
+        // A held stream takes only the beats allowed to it
+        if (ready_hold[k]) stream_tready[k] <= ready_allow[k] > 0;
+        else stream_tready[k] <= sink_rng.chance(ready_percent[k]);
       end
     end
   end
@@ -917,16 +922,21 @@ module amf_tb;
 
 
 
+  // Latest clk cycle, after the bench has seen byte 5 of a write frame, at
+  // which the core takes the write: 4 ring_clk and 8 clk cycles, with margin
+  function automatic longint write_latency_cycles();
+    return longint'((4.0 * ring_period_ns) / period_ns) + 12;
+  endfunction
+
   // Start with the lanes idle, so that the first sample after the start is row 0
   task automatic start_acquisition(bit old_done = 1);
     bit [31:0] control = shadow[REG_CONTROL] | 32'h1;
     amf_config next_values = core_values.copy();
-    longint latency_cycles = longint'((4.0 * ring_period_ns) / period_ns) + 12;
     next_values.value[REG_CONTROL] = control;
     model.arm(next_values, old_done, cycle, -1);
     reg_write(REG_CONTROL, control);
     model.start_after_cycle = last_write_cycle - 4;
-    model.start_before_cycle = old_done ? last_write_cycle + latency_cycles : -1;
+    model.start_before_cycle = old_done ? last_write_cycle + write_latency_cycles() : -1;
   endtask
 
   task automatic generate_samples(int count, int mode = MODE_EVERY_SECOND, int percent = 50);
@@ -2142,6 +2152,137 @@ module amf_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // display_restart: a DISP_START while the last beat of a span waits at a held stream
+
+  task automatic write_if_changed(int address, bit [31:0] value);
+    if (shadow[address] != (value & register_mask(address))) reg_write(address, value);
+  endtask
+
+  function automatic bit [31:0] display_control();
+    return shadow[REG_CONTROL] | 32'h2;
+  endfunction
+
+  // Send a span from the current registers and hold it at the pins. Then
+  // write the second span's DISP_SEQ and DISP_OFFSET and its DISP_START, and
+  // let the pins take release_beats beats from release_delay cycles after
+  // that frame begins. The model decides from the pins whether the second
+  // start is taken, and the records show what happened.
+  task automatic restart_trial(int first_kind, int second_kind, int second_seq, int second_offset,
+                               int release_delay, int release_beats, output int outcome, output bit restarted);
+    int records = disp_tlasts;
+    int first_beats = first_kind == EXPECT_ERROR ? 1 : int'(shadow[REG_DISP_COLUMNS][15:0]);
+    longint from_cycle;
+    longint to_cycle;
+
+    // First span, held
+    ready_hold[DISP] = 1;
+    ready_allow[DISP] = 0;
+    model.request_span(first_kind, 8'(shadow[REG_DISP_SEQ]), int'(shadow[REG_DISP_OFFSET]), first_beats,
+                       core_values.disp_rows(), cycle);
+    reg_write(REG_CONTROL, display_control());
+    while (stream_tvalid[DISP] !== 1'b1) @(posedge clk);
+    if (trace) $display("cycle %0d: first record at the pins", cycle);
+    clk_cycles(60);
+    write_if_changed(REG_DISP_SEQ, second_seq);
+    write_if_changed(REG_DISP_OFFSET, second_offset);
+    settle();
+
+    // Second DISP_START, with beats taken around the time it reaches the core
+    fork
+      reg_write(REG_CONTROL, display_control());
+      begin
+        clk_cycles(release_delay);
+        ready_allow[DISP] = release_beats;
+      end
+    join
+    from_cycle = frame_byte5_cycle - 4;
+    to_cycle = frame_byte5_cycle + write_latency_cycles();
+    while (cycle <= to_cycle || ready_allow[DISP] > 0) @(posedge clk);
+    outcome = model.display_start_outcome(from_cycle, to_cycle);
+    if (trace) $display("cycle %0d: start reaches the core in cycles %0d to %0d, outcome %0d", cycle, from_cycle,
+                        to_cycle, outcome);
+
+    // Let a second span queue behind the held beats, then take everything
+    clk_cycles(100);
+    ready_hold[DISP] = 0;
+    wait_streams_idle(80);
+    restarted = disp_tlasts - records == 2;
+    model.check(disp_tlasts - records == 1 || restarted,
+                $sformatf("disp: %0d records for two DISP_STARTs", disp_tlasts - records));
+    model.check(outcome != START_TAKEN || restarted,
+                $sformatf("disp: a DISP_START while the pins held the last beat was ignored (release after %0d cycles)",
+                          release_delay));
+    model.check(outcome != START_IGNORED || !restarted,
+                $sformatf("disp: a DISP_START while the decimator was busy was taken (release after %0d cycles)",
+                          release_delay));
+    if (restarted)
+      model.request_span(second_kind, 8'(second_seq), second_offset, int'(shadow[REG_DISP_COLUMNS][15:0]),
+                         core_values.disp_rows(), cycle, 0);
+  endtask
+
+  task automatic test_display_restart();
+    int first;
+    int seq;
+    int missing;
+    int outcome;
+    bit restarted;
+    int decided[2] = '{default: 0};
+    int observed[2] = '{default: 0};
+    cycle_limit = 200000;
+
+    set_skews(0, 3);
+    configure(32'h000A_0000, 1024, 2, 400, 8'h01, 8'h03);
+    reg_write(REG_FLUSH_TIMEOUT, 30);
+    reg_write(REG_DISP_ROWS, 2);
+    start_acquisition();
+    settle();
+    seq = model.seq_base;
+    missing = seq + 50;
+    first = sample_ahead(0);
+    mark_at[first + 100] = 2'b01;
+    generate_samples(300);
+    wait_rows(300);
+
+    $display("display_restart: a span of one column held at the pins");
+    reg_write(REG_DISP_SEQ, seq);
+    reg_write(REG_DISP_OFFSET, -2);
+    reg_write(REG_DISP_COLUMNS, 1);
+    settle();
+    restart_trial(EXPECT_SPAN, EXPECT_SPAN, seq, 7, 0, 0, outcome, restarted);
+    model.check(outcome == START_TAKEN && restarted, "disp: no span after a held one-column span");
+
+    $display("display_restart: an error record held at the pins");
+    reg_write(REG_DISP_SEQ, missing);
+    reg_write(REG_DISP_COLUMNS, 3);
+    settle();
+    restart_trial(EXPECT_ERROR, EXPECT_SPAN, seq, -4, 0, 0, outcome, restarted);
+    model.check(outcome == START_TAKEN && restarted, "disp: no span after a held error record");
+
+    $display("display_restart: an error record after the last beat of a span, held at the pins");
+    restart_trial(EXPECT_SPAN, EXPECT_ERROR, missing, -4, 0, 2, outcome, restarted);
+    model.check(outcome == START_TAKEN && restarted, "disp: no error record after a held span");
+
+    // Take the two beats ahead of the last one at each cycle around the
+    // DISP_START's arrival, so that the span's last beat reaches the output
+    // registers before, while and after the start reaches the core
+    $display("display_restart: the last beat passed on at each cycle around the start");
+    reg_write(REG_DISP_SEQ, seq);
+    settle();
+    for (int delay = 0; delay <= 56; delay++) begin
+      restart_trial(EXPECT_SPAN, EXPECT_SPAN, seq, delay % 2 ? -6 : 10, delay, 2, outcome, restarted);
+      if (outcome != START_EITHER) decided[outcome]++;
+      observed[restarted ? START_TAKEN : START_IGNORED]++;
+      if (delay % 8 == 7) $display("display_restart: %0d of 57 starts", delay + 1);
+    end
+    $display("display_restart: %0d starts taken and %0d ignored, %0d and %0d of them decided by the pins",
+             observed[START_TAKEN], observed[START_IGNORED], decided[START_TAKEN], decided[START_IGNORED]);
+    model.check(decided[START_TAKEN] > 0 && decided[START_IGNORED] > 0,
+                "display_restart: the starts did not fall on both sides of the last beat");
+
+    stop_acquisition();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2156,6 +2297,7 @@ module amf_tb;
       "flush": test_flush();
       "wready": test_wready();
       "resets": test_resets();
+      "display_restart": test_display_restart();
       default: miss($sformatf("no test named %s", name));
     endcase
   endtask
