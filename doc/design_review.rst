@@ -128,3 +128,31 @@ Second review
      - medium
      - Entries are freed by the two segment readers only; each trigger has a sequence number, which the decimator's start names, and a missing one gives an error record
      - bench ``decimator`` (error records for a sequence number never recorded, freed and reused)
+
+Verification findings
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - Mutant survivor 9, the busy flag of the ``meas`` reader's slot calculator stuck at 1, passes every bench run
+     - low
+     - None in the RTL. Every start restarts the calculator and the reader takes its slot only at the first done after a start, so the mutant changes no output of the block and no bench run can catch it. The mutant check counts it as equivalent when its proof finishes in time and as a survivor when it does not
+     - unit bench ``amf_seg`` (each start gives one done, the row modulo the ring, and a slot held after it)
+   * - F6
+     - The scan shift simulation drove ``clk`` and ``ring_clk`` at one rate, 10 ns apart, so the first flop of a ``clk`` chain clocked by ``ring_clk`` still shifted
+     - medium
+     - ``clk`` at 83.3 MHz and ``ring_clk`` at 26.5 MHz from an offset of 7.3 ns, both running while each chain is shifted by its own clock
+     - ``make scan-sim`` and ``scan-sim-bad`` (a flop moved to the other chain's clock, at the start of a ``clk`` chain and in the middle of the ``ring_clk`` chain), and their ``-reduced`` targets
+   * - F7
+     - The specification did not say whether a DISP_START is taken while the last beat of a span waits at a held ``disp`` stream
+     - medium
+     - The decimator is busy until it has passed the span's last beat to the two output registers. A later DISP_START starts the next span, whose beats follow the held ones in order (Itri-AMF interface, section Display decimator)
+     - bench ``display_restart``
