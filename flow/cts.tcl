@@ -36,11 +36,40 @@ foreach gate $gates { $gate swapMaster $gate_master }
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
   -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none \
-  -distance_between_buffers $gated_tree_span
+  -distance_between_buffers [lindex $gated_tree_spans 0]
 clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] \
   -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
+
+# Build again, with shorter wires, each gated tree with an edge slower than
+# the aim at ss once placed. The tree builder aims only at the register
+# pins, and the routed trees come out about 0.02 ns slower than estimated
+# here.
+set gated_nets [dict create]
+foreach gate $gates {
+  dict set gated_nets [[[$gate findITerm GCLK] getNet] getName] 1
+}
+foreach span [lrange $gated_tree_spans 1 end] {
+  estimate_parasitics -placement
+  set_max_transition $gated_tree_slew [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -scene $slow_corner }
+  set_max_transition 0.5 [current_design]
+  set slow {}
+  foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {[regexp {^clkbuf_\S*?__?(_\d+_)/} $pin -> net] && [dict exists $gated_nets $net]} {
+      dict set slow $net 1
+    } elseif {[regexp {^(.*)/GCLK$} $pin -> gate]} {
+      dict set slow [[[$block findInst [string map {[ \\[ ] \\]} $gate]] findITerm GCLK] getNet] getName] 1
+    }
+  }
+  if {![dict size $slow]} break
+  puts "cts: [dict size $slow] gated trees over $gated_tree_slew ns, built again with $span um wires"
+  clock_tree_synthesis -clk_nets [dict keys $slow] \
+    -buf_list $leaf_buffers -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none \
+    -distance_between_buffers $span
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Even out the taps once more, now with the latency of each leaf tree: its

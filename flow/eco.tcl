@@ -31,18 +31,27 @@ foreach {layer share} $layer_adjustments {
 set_placement_padding -masters $padded_cells -left 1 -right 1
 global_route -start_incremental
 
-# Room to the right of each cell in its row, up to the next cell
+# Room beside each cell in its row, on the side to which a wider cell grows:
+# the right, or the left for a cell mirrored about its y axis, whose right
+# edge stays
 set rows {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [$box xMin]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set rows [dict map {y starts} $rows { lsort -integer $starts }]
 proc room {inst} {
   set box [$inst getBBox]
-  set limit [[[ord::get_db_block] getCoreArea] xMax]
-  foreach start [dict get $::rows [$box yMin]] {
-    if {$start > [$box xMin]} { set limit [expr {min($limit, $start)}]; break }
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$inst getOrient] in {MY R180}} {
+    set limit [$core xMin]
+    foreach span [dict get $::rows [$box yMin]] {
+      if {[lindex $span 1] <= [$box xMin]} { set limit [expr {max($limit, [lindex $span 1])}] }
+    }
+    return [expr {[$box xMax] - $limit}]
+  }
+  set limit [$core xMax]
+  foreach span [dict get $::rows [$box yMin]] {
+    if {[lindex $span 0] >= [$box xMax]} { set limit [expr {min($limit, [lindex $span 0])}] }
   }
   expr {$limit - [$box xMin]}
 }
