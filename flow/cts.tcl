@@ -110,6 +110,10 @@ foreach inst [$block getInsts] {
   }
 }
 rebuild_fanout [[$block findBTerm scan_en] getNet] scan_enable_tree
+
+# test_mode is held by case analysis in every mode, so repair sees no slew on
+# its net, which reached 0.92 ns at ss across the die
+rebuild_fanout [[$block findBTerm test_mode] getNet] test_mode_tree
 set index 0
 dict for {name count} $roots {
   if {$count < $fanout_tree_least} continue

@@ -33,7 +33,7 @@ set tap_spread_limit 0.300
 # Leaf trees below the taps
 set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]
 set leaf_max_skew 0.150
-set leaf_max_slew 0.200
+set leaf_max_slew 0.180
 
 # Longest wire in a tree behind a clock gate, and shorter ones for the trees
 # whose estimated edges are still slower than the aim. Without a limit the
