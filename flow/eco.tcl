@@ -31,29 +31,35 @@ foreach {layer share} $layer_adjustments {
 set_placement_padding -masters $padded_cells -left 1 -right 1
 global_route -start_incremental
 
-# Room beside each cell in its row, on the side to which a wider cell grows:
-# the right, or the left for a cell mirrored about its y axis, whose right
-# edge stays
+# Room beside each cell in its row segment, on the side to which a wider
+# cell grows: the right, or the left for a cell mirrored about its y axis,
+# whose right edge stays
 set rows {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
 proc room {inst} {
   set box [$inst getBBox]
-  set core [[ord::get_db_block] getCoreArea]
+  foreach segment [dict get $::segments [$box yMin]] {
+    lassign $segment low high
+    if {$low <= [$box xMin] && [$box xMax] <= $high} break
+  }
   if {[$inst getOrient] in {MY R180}} {
-    set limit [$core xMin]
     foreach span [dict get $::rows [$box yMin]] {
-      if {[lindex $span 1] <= [$box xMin]} { set limit [expr {max($limit, [lindex $span 1])}] }
+      if {[lindex $span 1] <= [$box xMin]} { set low [expr {max($low, [lindex $span 1])}] }
     }
-    return [expr {[$box xMax] - $limit}]
+    return [expr {[$box xMax] - $low}]
   }
-  set limit [$core xMax]
   foreach span [dict get $::rows [$box yMin]] {
-    if {[lindex $span 0] >= [$box xMax]} { set limit [expr {min($limit, [lindex $span 0])}] }
+    if {[lindex $span 0] >= [$box xMax]} { set high [expr {min($high, [lindex $span 0])}] }
   }
-  expr {$limit - [$box xMin]}
+  expr {$high - [$box xMin]}
 }
 
 # Even out the taps on the extracted wires. Each delay stage takes only pad
@@ -90,6 +96,7 @@ dict for {pad master} $before {
   incr changed
 }
 puts "eco: $changed delay stages changed"
+check_placement
 
 # Repair the last misses
 if {$setup < 0 || $hold < 0} {
