@@ -33,11 +33,13 @@ global_route -start_incremental
 
 # Room beside each cell in its row segment, on the side to which a wider
 # cell grows: the right, or the left for a cell mirrored about its y axis,
-# whose right edge stays
+# whose right edge stays. A padded cell keeps its site of padding.
 set rows {}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  set keep [expr {[[$inst getMaster] getName] in $padded_cells ? $site_width : 0}]
+  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}]]
 }
 set segments {}
 foreach row [$block getRows] {
