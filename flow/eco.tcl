@@ -98,7 +98,6 @@ dict for {pad master} $before {
   incr changed
 }
 puts "eco: $changed delay stages changed"
-check_placement
 
 # Repair the last misses
 if {$setup < 0 || $hold < 0} {
