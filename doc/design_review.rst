@@ -100,13 +100,13 @@ Second review
      - Covered by
    * - S1
      - During acquisition the ring reset clears the toggle and the control registers; a ``clk`` edge between the toggle's and the reset's synchronizers loads the cleared bus, and the drain writes at the reset-value base
-     - high s
-     - The core stages a transfer and commits it only after the synchronized ring reset has   b tayed inactive for three more cycles; the toggle is tracked during the reset
-     - ench ``ring_reset``
+     - high
+     - The core stages a transfer and commits it only after the synchronized ring reset has stayed inactive for three more cycles; the toggle is tracked during the reset
+     - bench ``ring_reset``
    * - S2
      - Ring of 1,024 rows, window 400 to 1,400 read 600 rows behind the drain: the AW for row 1,424 marks the segment, and the reader ends with 577 intact rows unread; a decimator span outside the window waits forever for a lost row
-     - high r
-     - No per-segment mark: each reader, the decimator too, ends early only when its own next ow to request is no longer readable
+     - high
+     - No per-segment mark: each reader, the decimator too, ends early only when its own next row to request is no longer readable
      - bench ``overwrite``; Murphi ``ddr_order``
    * - S3
      - A lane fault at row 1,200 with a window to row 1,500: readers wait forever, and lanes stop at unequal pointers
@@ -120,8 +120,8 @@ Second review
      - Murphi ``arbiter_pipeline``; arbiter proofs (formal/arbiter); bench ``windows`` (reads trailing the drain closely, with the DDR model's check of every read against the rows it asked for)
    * - S5
      - Ring released from reset while the core is still in reset reloads the core's reset values over software's writes
-     - high u
-     - The reload skips registers written since the ring reset, no update reaches the core ntil it ends, and a core reset before then cancels it and the ring's values are sent
+     - high
+     - The reload skips registers written since the ring reset, no update reaches the core until it ends, and a core reset before then cancels it and the ring's values are sent
      - bench ``ring_reset`` (a write in the first cycle after the ring reset survives the reload) and ``resets`` (both resets in four orders)
    * - S6
      - Whether the decimator holds a table entry is undefined; either reading loses entries or shows a new trigger's data as the old one's
