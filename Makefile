@@ -30,7 +30,7 @@ $(BUILD)/seg_entries.txt: FORCE
 	@echo $(SEG_ENTRIES) | cmp -s - $@ || echo $(SEG_ENTRIES) > $@
 
 .PHONY: synth floorplan pins grid taps scan global place report picture cells \
-	check-floorplan check-floorplan-bad ci ci-place equiv bench early model signoff readme-picture clean
+	check-floorplan check-floorplan-bad ci ci-place equiv bench early model signoff clean
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -124,10 +124,6 @@ equiv: $(BUILD)/global.odb
 	$(call REFERENCE,$(EQUIV)/in/reference.v,$(SEG_ENTRIES),$(RTL)) 2>&1 | tee $(BUILD)/logs/reference.log
 	cp -r $(BUILD)/stages $(EQUIV)/in/stages
 	$(call EQUIVALENCE_JOB,$$(realpath $(EQUIV)))
-
-# Small picture of the routed base revision for the README
-readme-picture: $(BUILD)/base/final.odb flow/readme_picture.tcl
-	VARIANT=base QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/readme_picture.tcl
 
 # Murphi models of the DDR ordering rules, outside CI
 model:
