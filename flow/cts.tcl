@@ -44,7 +44,7 @@ detailed_placement
 
 # Build again, with shorter wires, each gated tree with an edge slower than
 # the aim at ss once placed. The tree builder aims only at the register
-# pins, and the routed trees come out about 0.02 ns slower than estimated
+# pins, and the routed trees came out up to 0.07 ns slower than estimated
 # here.
 set gated_nets [dict create]
 foreach gate $gates {

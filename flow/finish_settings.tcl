@@ -33,14 +33,14 @@ set tap_spread_limit 0.300
 # Leaf trees below the taps
 set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]
 set leaf_max_skew 0.150
-set leaf_max_slew 0.180
+set leaf_max_slew 0.150
 
 # Longest wire in a tree behind a clock gate, and shorter ones for the trees
 # whose estimated edges are still slower than the aim. Without a limit the
 # roots of the larger gated trees drove 0.52 ns edges at ss into their leaf
 # buffers.
 set gated_tree_spans {250.0 180.0 120.0}
-set gated_tree_slew 0.45
+set gated_tree_slew 0.40
 set clock_gate_cell ${cell_lib}__sdlclkp_4
 
 # Buffer trees of scan_en and the resets
