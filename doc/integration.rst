@@ -105,17 +105,20 @@ Clocks
 
 ``clk`` enters on the south edge among the AXI pins and ``ring_clk`` on the west edge. ``clk`` drives a designed tree: a trunk from a root buffer beside the pin to the die's centre, matched branches to taps in every region, and leaf trees below the taps. ``ring_clk`` has a small tree in the west end.
 
-============================================== ================ ================ ================ ==============
-Figure                                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     Run
-============================================== ================ ================ ================ ==============
-``clk`` insertion delay, base                  6.45 ns          **[gap]**        **[gap]**        ``signoff-2``
-``clk`` skew over all registers, base          0.45 ns          **[gap]**        **[gap]**        ``signoff-2``
-``clk`` skew at the port registers, base       0.195 ns         0.100 ns         0.066 ns         ``signoff-2``
-``clk`` mean insertion delay, reduced          **[gap]**        **[gap]**        **[gap]**
-``ring_clk`` mean insertion delay, both        **[gap]**        **[gap]**        **[gap]**
-============================================== ================ ================ ================ ==============
+============================================== ================ ================ ================
+Figure                                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+============================================== ================ ================ ================
+``clk`` mean insertion delay, base             7.59 ns          4.10 ns          2.71 ns
+``clk`` spread over all registers, base        0.47 ns          0.26 ns          0.18 ns
+``clk`` port registers from the mean, base     0.20 ns          0.15 ns          0.11 ns
+``clk`` mean insertion delay, reduced          7.26 ns          3.94 ns          2.60 ns
+``clk`` spread over all registers, reduced     0.34 ns          0.23 ns          0.18 ns
+``clk`` port registers from the mean, reduced  0.17 ns          0.09 ns          0.06 ns
+``ring_clk`` mean insertion delay, base        3.58 ns          1.97 ns          1.30 ns
+``ring_clk`` mean insertion delay, reduced     3.66 ns          2.02 ns          1.34 ns
+============================================== ================ ================ ================
 
-The figures of ``signoff-2`` come from the layout of commit 5d0adca, before the RTL freeze. The gaps are the mean register arrival and spread of the final layouts, which no run has recorded yet. The timing models carry the insertion delay of the final layouts at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``).
+The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of runs ``signoff-3`` and ``signoff-3r``. The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). The insertion delay is long because each tap is padded to the slowest leaf tree, which lies behind a clock gate (Itri-AMF plan, section Clock tree).
 
 The block's port budgets count from the mean clock arrival at its registers, not from its clock pin. Every register on a port path arrives within 300 ps of that mean at every corner. Balance the ``clk`` pin as a clock sink with its own insertion delay equal to the block's mean, so that the block's registers see each edge when the registers of the front end, the DDR controller and the consumers do. The same holds for ``ring_clk`` against the ring's neighbours. Because the insertion delay changes with the corner, balance it at every corner, and use the models' clock tree arcs of that corner. If you instead align the clock at the pin, every input loses the insertion delay from its hold margin, about 5 ns at ss.
 
