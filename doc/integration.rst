@@ -108,14 +108,14 @@ Clocks
 ============================================== ================ ================ ================
 Figure                                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ============================================== ================ ================ ================
-``clk`` mean insertion delay, base             7.59 ns          4.10 ns          2.71 ns
-``clk`` spread over all registers, base        0.47 ns          0.26 ns          0.18 ns
-``clk`` port registers from the mean, base     0.20 ns          0.15 ns          0.11 ns
-``clk`` mean insertion delay, reduced          7.26 ns          3.94 ns          2.60 ns
-``clk`` spread over all registers, reduced     0.34 ns          0.23 ns          0.18 ns
-``clk`` port registers from the mean, reduced  0.17 ns          0.09 ns          0.06 ns
-``ring_clk`` mean insertion delay, base        3.58 ns          1.97 ns          1.30 ns
-``ring_clk`` mean insertion delay, reduced     3.66 ns          2.02 ns          1.34 ns
+``clk`` mean insertion delay, base             7.67 ns          4.15 ns          2.74 ns
+``clk`` spread over all registers, base        0.37 ns          0.21 ns          0.16 ns
+``clk`` port registers from the mean, base     0.16 ns          0.11 ns          0.07 ns
+``clk`` mean insertion delay, reduced          7.22 ns          3.91 ns          2.58 ns
+``clk`` spread over all registers, reduced     0.35 ns          0.23 ns          0.17 ns
+``clk`` port registers from the mean, reduced  0.19 ns          0.08 ns          0.06 ns
+``ring_clk`` mean insertion delay, base        3.58 ns          1.96 ns          1.30 ns
+``ring_clk`` mean insertion delay, reduced     3.12 ns          1.73 ns          1.15 ns
 ============================================== ================ ================ ================
 
 The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of runs ``signoff-3`` and ``signoff-3r``. The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). The insertion delay is long because each tap is padded to the slowest leaf tree, which lies behind a clock gate (Itri-AMF plan, section Clock tree).

@@ -102,7 +102,7 @@ Clock tree
 
 The ``clk`` pin sits among the AXI pins on the south edge. From a root buffer above the southern 4%, a trunk runs to the die's centre, and a tree of matched branches on met3 and met4, with double width and spacing, fans out to taps in every region. Each branch is padded so that every tap sees the insertion delay of the longest one. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its channel. Registers on port paths must arrive within 300 ps of the mean at every corner, so the flow reports each tap's arrival at ss, tt and ff before it builds the leaf trees. ``ring_clk`` has a small tree in the west end.
 
-The insertion delay that results is long. On the signed-off base layout (run ``signoff-3``) the registers' mean arrival is 7.59 ns at ss, 4.10 ns at tt and 2.71 ns at ff, with a spread over all registers of 0.47, 0.26 and 0.18 ns. The trunk and branches bring the taps to about 3.7 ns at ss. Each tap is then padded to the tap with the slowest leaf tree, and the slowest leaf trees are those behind the clock gates, which need up to three levels of buffers and short wires to keep their edges within 0.5 ns at ss. The port budgets count from the mean arrival, so the insertion delay costs no port budget, and a parent balances it as the sink delay of the clock pin. It does cost setup through the 5% derate on the part of the tree that two registers do not share. Shorter leaf trees behind the gates, and a trunk on met5, would shorten it. Neither was tried, since closure met timing with this tree.
+The insertion delay that results is long. On the signed-off base layout (run ``signoff-3``) the registers' mean arrival is 7.67 ns at ss, 4.15 ns at tt and 2.74 ns at ff, with a spread over all registers of 0.37, 0.21 and 0.16 ns. The trunk and branches bring the taps to about 3.7 ns at ss. Each tap is then padded to the tap with the slowest leaf tree, and the slowest leaf trees are those behind the clock gates, which need up to three levels of buffers and short wires to keep their edges within 0.5 ns at ss. The port budgets count from the mean arrival, so the insertion delay costs no port budget, and a parent balances it as the sink delay of the clock pin. It does cost setup through the 5% derate on the part of the tree that two registers do not share. Shorter leaf trees behind the gates, and a trunk on met5, would shorten it. Neither was tried, since closure met timing with this tree.
 
 A plain tree from the pin would not meet the 300 ps bound. From a root at 2,690 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
 
