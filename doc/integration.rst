@@ -32,8 +32,8 @@ Outline and pins
 =========== ===================== ====================================== ==============================
 Revision    Outline (um)          Utilization                            Run
 =========== ===================== ====================================== ==============================
-Base        4,798.26 x 1,604.80   42.7%                                  ``signoff-2``
-Reduced     4,798.26 x 1,539.52   45.2% (at most 48%)                    flow's own report (README)
+Base        4,798.26 x 1,604.80   43.7%                                  ``signoff-3``
+Reduced     4,798.26 x 1,539.52   45.7% (at most 48%)                    flow's report of ``signoff-3r``'s layout
 =========== ===================== ====================================== ==============================
 
 Signal pins on the north and south edges are met2 shapes of 0.14 x 0.49 um, and those on the east and west edges are met3 shapes of 0.8 x 0.3 um, each at the die's edge. The supply pins are the ends of the block's straps, 1.6 x 2.0 um on met4 on the north edge and 2.0 x 3.2 um on met5 on the east and west edges. Positions below are the centres of the pins, along the edge from the west end (north and south) or as depth below the north edge (east and west). They hold for both revisions.
@@ -160,13 +160,13 @@ The block has one supply pair, VDD and VSS (1.8 V nominal). Connect the chip's g
 =============================================== ========================================= ==============
 Figure                                          Value                                     Run
 =============================================== ========================================= ==============
-Static drop, VSS                                1.46% (26.3 mV) of 1.8 V                  ``signoff-2``
-Static drop, VDD                                0.68%                                     ``signoff-2``
-Power on the workload at tt_025C_1v80           155.3 mW                                  ``signoff-2``
-Of it in the eight macros                       101 mW                                    ``signoff-2``
+Static drop, VSS                                1.48% (26.6 mV) of 1.8 V                  ``signoff-3``
+Static drop, VDD                                0.69% (12.5 mV)                           ``signoff-3``
+Power on the workload at tt_025C_1v80           158.7 mW                                  ``signoff-3``
+Of it in the eight macros                       101 mW                                    ``signoff-3``
 =============================================== ========================================= ==============
 
-The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.3 mV.
+The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.6 mV.
 
 Test mode and scan
 ------------------
@@ -197,13 +197,14 @@ To change revisions in the chip, swap the GDS, LEF, netlists, SPEF and models, a
 
 The reduced revision's die starts 65.28 um above the origin of its GDS, which is the design's origin. Its abstract counts from the die's lower left corner and gives the offset in its FOREIGN statement (``FOREIGN amf 0 -65.28``). If your tools do not apply a FOREIGN offset, place the GDS cell 65.28 um below the macro's origin.
 
-The reduced revision was routed with setup at +0.31 ns at ss and hold at +0.08 ns at ff from the flow's own timing (README), and has not been through sign-off.
+The reduced revision's whole sign-off run is ``signoff-3r``, on the layouts of the same commit as the base's ``signoff-3``; the README gives its verdict and figures.
 
 Known limits
 ------------
 
-* The block is not signed off. The base revision's last whole sign-off run (``signoff-2``) was on a layout from before the RTL freeze. The frozen RTL's layout (``route-4``) passed the timing, clock and RTL checks with +0.394 ns of setup and +0.091 ns of hold slack, with three items open: one macro data net over its antenna ratio by 3%, slew of up to 2.07 ns on 127 pins of the reset buffer trees at ss, and npc.2 DRC markers at tie cells. DRC, LVS, IR drop and power have not run on ``route-4``.
+* The base revision is signed off (``signoff-3``). The README says whether the reduced revision's run ``signoff-3r`` has passed, and no release run (``--release``) has been made.
+* The clock insertion delay is long, 7.67 ns at ss on the base, because every tap is padded to the slowest leaf tree behind a clock gate. Balance it at every corner as described under Clocks.
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
 * The timing models hold the functional mode only. Scan timing at the chip level needs flat timing with ``amf_shift.sdc``.
 * The models agree with the layout within 15 ps at the eleven ports that the check reads. Other ports are written by the same command from the same session but are not compared one by one.
-* The scan shift simulation and the four-state reset simulation have run on the base netlist only.
+* The display restart case is checked by an extra bench run, which sign-off counts for coverage and mutants but not in its bench check.

@@ -1,4 +1,23 @@
 name,figure,value
-amf-base,hold_slack_ns,0.090961
+amf-base,bench_acq_cycles_per_row,2
+amf-base,bench_acq_lost_words,0
+amf-base,bench_cycles,17178
+amf-base,bench_disp_beats_per_kcycle,40.1
+amf-base,bench_disp_read_beats_per_kcycle,160.5
+amf-base,bench_host_beats_per_kcycle,166
+amf-base,bench_host_read_beats_per_kcycle,166
+amf-base,bench_meas_beats_per_kcycle,168.6
+amf-base,bench_meas_read_beats_per_kcycle,168.8
+amf-base,cell_area_um2,939539
+amf-base,core_area_um2,7.5638e+06
+amf-base,die_area_um2,7.70025e+06
+amf-base,excepted_endpoints,2542
+amf-base,exceptions,12
+amf-base,hold_slack_ns,0.085326
+amf-base,max_delays_ns,12
 amf-base,period_ns,12
-amf-base,setup_slack_ns,0.394154
+amf-base,power_mw,158.743
+amf-base,setup_slack_ns,0.211026
+amf-base,synth_cells,44747
+amf-base,timed_endpoints,76955
+amf-base,wire_length_um,4.69219e+06
