@@ -17,6 +17,11 @@ set tree_buffer ${cell_lib}__clkbuf_16
 set tree_margin 8.0
 set trunk_step 500.0
 set tree_span 800.0
+
+# The reduced outline's trunk drove its first branches at 0.525 ns at ss,
+# where the base's stayed within 0.5 ns, so its branches take a repeater
+# from a shorter span
+if {$variant eq "reduced"} { set tree_span 550.0 }
 set tree_rule clock_trunk
 set tree_layers met3:met4
 

@@ -42,6 +42,38 @@ foreach inst [$block getInsts] {
 }
 puts "reduced: $taps taps removed"
 
+# Taps at the ends of the new bottom row. Its cells at the row ends were
+# within reach of a tap of the removed row below, and 16.6 um from one once
+# it was gone.
+set tap [[ord::get_db] findMaster $tap_master]
+set reach [expr {round($tap_distance * [$tech getDbUnitsPerMicron])}]
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != $core_bottom} continue
+  set xs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master && [[$inst getBBox] yMin] == $core_bottom} {
+      lappend xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set ends {}
+  if {$low - [$box xMin] > $reach} { lappend ends [$box xMin] }
+  if {[$box xMax] - $high > $reach} { lappend ends [expr {[$box xMax] - [$tap getWidth]}] }
+  foreach x $ends {
+    set cell [odb::dbInst_create $block $tap TAP_REDUCED_[incr added]]
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x $core_bottom
+    $cell setPlacementStatus FIXED
+  }
+}
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB)$} -ground
+global_connect
+puts "reduced: $added taps added at the ends of the bottom row"
+
 # Supply wires: drop the rails and vias of the removed rows, and cut the
 # straps that cross the new south edge. A shape belongs to a removed row when
 # its middle lies below the new core by more than half a rail.
