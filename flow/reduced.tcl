@@ -66,7 +66,7 @@ foreach row [$block getRows] {
     set cell [odb::dbInst_create $block $tap TAP_REDUCED_[incr added]]
     $cell setOrient [$row getOrient]
     $cell setLocation $x $core_bottom
-    $cell setPlacementStatus FIXED
+    $cell setPlacementStatus FIRM
   }
 }
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB)$} -power
