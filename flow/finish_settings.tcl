@@ -18,10 +18,10 @@ set tree_margin 8.0
 set trunk_step 500.0
 set tree_span 800.0
 
-# The reduced outline's trunk drove its first branches at 0.525 ns at ss,
-# where the base's stayed within 0.5 ns, so its branches take a repeater
-# from a shorter span
-if {$variant eq "reduced"} { set tree_span 550.0 }
+# Branch levels whose buffers drive each child from a buffer of its own. The
+# reduced outline's centre and first branches drove their two children at
+# up to 0.525 ns at ss, where the base's stayed within 0.5 ns.
+set tree_split_levels [expr {$variant eq "reduced" ? {0 1} : {}}]
 set tree_rule clock_trunk
 set tree_layers met3:met4
 

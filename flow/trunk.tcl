@@ -225,6 +225,26 @@ foreach path [concat [dict keys $branches] [dict keys $taps]] {
 }
 puts "trunk: [dict size $branches] branch buffers"
 
+# Give each branch buffer of the listed levels a twin beside it for its
+# second child, the same at every branch of a level so that the tree stays
+# matched
+set twins 0
+foreach path [dict keys $branches] {
+  if {[string length $path] ni $tree_split_levels} continue
+  set branch [dict get $branches $path]
+  set loads [lmap iterm [[[$branch findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 2} continue
+  lassign [center [$branch findITerm X]] x y
+  set twin [tree_buffer [$branch getName]_twin $buffer_master $x $y]
+  [$twin findITerm A] connect [[$branch findITerm A] getNet]
+  set moved [lindex $loads 1]
+  $moved disconnect
+  $moved connect [[$twin findITerm X] getNet]
+  lappend tree_cells $twin
+  incr twins
+}
+puts "trunk: $twins branch buffers twinned"
+
 # Legalize the new cells where they stand
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
