@@ -1,7 +1,7 @@
 signoff-3 and signoff-3r: both revisions on the layouts of commit 5c46c5e
 =========================================================================
 
-The frozen RTL (commit 3dde27c) was laid out in both revisions by the flow of commit 5c46c5e, whose last change aims the leaf clock trees at 0.15 ns at ss and rebuilds each gated tree estimated slower than 0.40 ns after placement (runs/closure-b.rst gives the cause). The sign-off runs ran in a clone of that commit with the layouts copied in, so that later commits could not reach them: ``make base reduced`` there redid no stage, ``make own-checks`` ran beside the base run, and then ``signoff run signoff/amf.toml --record`` (run ``signoff-3``, 3,047 s on 12 cores) and the same with ``-D variant=reduced`` (run ``signoff-3r``). runs/signoff.csv holds the figures that both runs wrote.
+The frozen RTL (commit 3dde27c) was laid out in both revisions by the flow of commit 5c46c5e, whose last change aims the leaf clock trees at 0.15 ns at ss and rebuilds each gated tree estimated slower than 0.40 ns after placement (runs/closure-b.rst gives the cause). The sign-off runs ran in a clone of that commit with the layouts copied in, so that later commits could not reach them: ``make base reduced`` there redid no stage, ``make own-checks`` ran beside the base run, and then ``signoff run signoff/amf.toml --record`` (run ``signoff-3``, 3,047 s on 12 cores) and the same with ``-D variant=reduced`` (run ``signoff-3r``). runs/signoff.csv held the figures that the base run wrote.
 
 Base revision (signoff-3)
 -------------------------
@@ -174,6 +174,17 @@ Hold, mode shift, ff_n40C_1v95
      - ``u_meas.u_return.g_entry[0].word_q[81]$_DFF_P_`` (hold)
      - +0.095
      - clock skew (+0.33 ns)
+
+Reduced revision (signoff-3r)
+-----------------------------
+
+The whole run of the reduced revision failed two checks and did not reach its verdict: the machine was restarted while its last checks ran, which ended the run, and its reports were lost with the build folder. It recorded no figures. The two failures that its log showed before the restart were these.
+
+- placement, taps: a filler at (4782.62, 76.16) um, at the east end of the reduced outline's bottom row, lay 16.56 um from the nearest tap, against the 15 um rule. In the base outline the tap of the row below reached it; that row is gone from the reduced outline.
+- electrical, slew at ss: the two first branch buffers of the reduced outline's clock trunk (``clk_branch_00`` and ``clk_branch_01``, input ``A``) at 0.525 ns, and the centre buffer's own output at 0.515 ns, against 0.5 ns. The reduced outline is shorter, so its first branches sit further from the centre in proportion, and the centre buffer drives them over longer wire than in the base.
+
+The fixes are in the reduced revision's settings alone, so that the base revision's layout stays as signed off: the reduced outline's bottom row gets a fixed tap at each end that lies more than the tap distance from one (flow/reduced.tcl), and the trunk's centre and first branch buffers of the reduced outline drive each of their two children from a buffer of their own (flow/trunk.tcl, ``tree_split_levels``). A first attempt, a repeater on every branch longer than 550 um, gave some branches a repeater and not others and spread the trunk's taps by 0.634 ns at ss, and was replaced before any sign-off run. signoff-4 and signoff-4r judge the layouts with these fixes.
+
 Own checks and views
 ~~~~~~~~~~~~~~~~~~~~
 
