@@ -32,8 +32,8 @@ Outline and pins
 =========== ===================== ====================================== ==============================
 Revision    Outline (um)          Utilization                            Run
 =========== ===================== ====================================== ==============================
-Base        4,798.26 x 1,604.80   43.7%                                  ``signoff-3``
-Reduced     4,798.26 x 1,539.52   45.7% (at most 48%)                    flow's report of ``signoff-3r``'s layout
+Base        4,798.26 x 1,604.80   43.7%                                  ``signoff-4``
+Reduced     4,798.26 x 1,539.52   45.7% (at most 48%)                    ``signoff-4r``
 =========== ===================== ====================================== ==============================
 
 Signal pins on the north and south edges are met2 shapes of 0.14 x 0.49 um, and those on the east and west edges are met3 shapes of 0.8 x 0.3 um, each at the die's edge. The supply pins are the ends of the block's straps, 1.6 x 2.0 um on met4 on the north edge and 2.0 x 3.2 um on met5 on the east and west edges. Positions below are the centres of the pins, along the edge from the west end (north and south) or as depth below the north edge (east and west). They hold for both revisions.
@@ -111,14 +111,14 @@ Figure                                         ss_100C_1v60     tt_025C_1v80    
 ``clk`` mean insertion delay, base             7.67 ns          4.15 ns          2.74 ns
 ``clk`` spread over all registers, base        0.37 ns          0.21 ns          0.16 ns
 ``clk`` port registers from the mean, base     0.16 ns          0.11 ns          0.07 ns
-``clk`` mean insertion delay, reduced          7.22 ns          3.91 ns          2.58 ns
-``clk`` spread over all registers, reduced     0.35 ns          0.23 ns          0.17 ns
-``clk`` port registers from the mean, reduced  0.19 ns          0.08 ns          0.06 ns
+``clk`` mean insertion delay, reduced          7.35 ns          3.98 ns          2.63 ns
+``clk`` spread over all registers, reduced     0.47 ns          0.26 ns          0.19 ns
+``clk`` port registers from the mean, reduced  0.18 ns          0.14 ns          0.10 ns
 ``ring_clk`` mean insertion delay, base        3.58 ns          1.96 ns          1.30 ns
-``ring_clk`` mean insertion delay, reduced     3.12 ns          1.73 ns          1.15 ns
+``ring_clk`` mean insertion delay, reduced     3.50 ns          1.93 ns          1.28 ns
 ============================================== ================ ================ ================
 
-The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of runs ``signoff-3`` and ``signoff-3r``. The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). The insertion delay is long because each tap is padded to the slowest leaf tree, which lies behind a clock gate (Itri-AMF plan, section Clock tree).
+The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of runs ``signoff-4`` and ``signoff-4r``. The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). The insertion delay is long because each tap is padded to the slowest leaf tree, which lies behind a clock gate (Itri-AMF plan, section Clock tree).
 
 The block's port budgets count from the mean clock arrival at its registers, not from its clock pin. Every register on a port path arrives within 300 ps of that mean at every corner. Balance the ``clk`` pin as a clock sink with its own insertion delay equal to the block's mean, so that the block's registers see each edge when the registers of the front end, the DDR controller and the consumers do. The same holds for ``ring_clk`` against the ring's neighbours. Because the insertion delay changes with the corner, balance it at every corner, and use the models' clock tree arcs of that corner. If you instead align the clock at the pin, every input loses the insertion delay from its hold margin, about 5 ns at ss.
 
@@ -160,13 +160,15 @@ The block has one supply pair, VDD and VSS (1.8 V nominal). Connect the chip's g
 =============================================== ========================================= ==============
 Figure                                          Value                                     Run
 =============================================== ========================================= ==============
-Static drop, VSS                                1.48% (26.6 mV) of 1.8 V                  ``signoff-3``
-Static drop, VDD                                0.69% (12.5 mV)                           ``signoff-3``
-Power on the workload at tt_025C_1v80           158.7 mW                                  ``signoff-3``
-Of it in the eight macros                       101 mW                                    ``signoff-3``
+Static drop, VSS, base                          1.48% (26.6 mV) of 1.8 V                  ``signoff-4``
+Static drop, VDD, base                          0.69% (12.5 mV)                           ``signoff-4``
+Static drop, VSS, reduced                       1.49% (26.9 mV)                           ``signoff-4r``
+Static drop, VDD, reduced                       0.69% (12.5 mV)                           ``signoff-4r``
+Power on the workload at tt_025C_1v80           158.7 mW in each revision                 ``signoff-4``, ``signoff-4r``
+Of it in the eight macros                       101 mW                                    ``signoff-4``, ``signoff-4r``
 =============================================== ========================================= ==============
 
-The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.6 mV.
+The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.6 mV (26.9 mV in the reduced revision).
 
 Test mode and scan
 ------------------
@@ -197,12 +199,13 @@ To change revisions in the chip, swap the GDS, LEF, netlists, SPEF and models, a
 
 The reduced revision's die starts 65.28 um above the origin of its GDS, which is the design's origin. Its abstract counts from the die's lower left corner and gives the offset in its FOREIGN statement (``FOREIGN amf 0 -65.28``). If your tools do not apply a FOREIGN offset, place the GDS cell 65.28 um below the macro's origin.
 
-The reduced revision's whole sign-off run is ``signoff-3r``, on the layouts of the same commit as the base's ``signoff-3``; the README gives its verdict and figures.
+The reduced revision's whole sign-off run is ``signoff-4r``, on the layouts of the same commit as the base's ``signoff-4``, and it passed; the README gives its figures.
 
 Known limits
 ------------
 
-* The base revision is signed off (``signoff-3``). The README says whether the reduced revision's run ``signoff-3r`` has passed, and no release run (``--release``) has been made.
+* Both revisions are signed off (``signoff-4`` and ``signoff-4r``, on the layouts of one commit). The README says whether the release runs (``--release``) have passed.
+* The reduced revision has 61 ps of setup slack at ss, on the ``disp_tready`` input into its clock gate, against 211 ps in the base: its clock reaches that gate earlier against the mean. A parent that takes more than the specification's budget from that input breaks it first.
 * The clock insertion delay is long, 7.67 ns at ss on the base, because every tap is padded to the slowest leaf tree behind a clock gate. Balance it at every corner as described under Clocks.
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
 * The timing models hold the functional mode only. Scan timing at the chip level needs flat timing with ``amf_shift.sdc``.

@@ -65,7 +65,7 @@ Macro strip height           683.1 um            One rotated macro
 South band                   about 753 um        1,496 - 60 - 683.1
 Macro strip width            about 3,872 um      8 x 416.54 + 9 channels of 60 um
 East region                  about 608 um        4,480 - 3,872
-Southern 4%                  59.84 um (22 rows)  0.04 x 1,496 = 59.84, rounded up to whole rows
+Southern 4%                  59.84 um (22 rows)  0.04 x 1,496 = 59.84, rounded up to whole rows; 65.28 um (24 rows) at the built core
 ============================ =================== ==========================================================
 
 The first synthesis fixes the cell area, and the flow derives the core from it and the macros.
@@ -102,7 +102,7 @@ Clock tree
 
 The ``clk`` pin sits among the AXI pins on the south edge. From a root buffer above the southern 4%, a trunk runs to the die's centre, and a tree of matched branches on met3 and met4, with double width and spacing, fans out to taps in every region. Each branch is padded so that every tap sees the insertion delay of the longest one. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its channel. Registers on port paths must arrive within 300 ps of the mean at every corner, so the flow reports each tap's arrival at ss, tt and ff before it builds the leaf trees. ``ring_clk`` has a small tree in the west end.
 
-The insertion delay that results is long. On the signed-off base layout (run ``signoff-3``) the registers' mean arrival is 7.67 ns at ss, 4.15 ns at tt and 2.74 ns at ff, with a spread over all registers of 0.37, 0.21 and 0.16 ns. The trunk and branches bring the taps to about 3.7 ns at ss. Each tap is then padded to the tap with the slowest leaf tree, and the slowest leaf trees are those behind the clock gates, which need up to three levels of buffers and short wires to keep their edges within 0.5 ns at ss. The port budgets count from the mean arrival, so the insertion delay costs no port budget, and a parent balances it as the sink delay of the clock pin. It does cost setup through the 5% derate on the part of the tree that two registers do not share. Shorter leaf trees behind the gates, and a trunk on met5, would shorten it. Neither was tried, since closure met timing with this tree.
+The insertion delay that results is long. On the signed-off base layout (runs ``signoff-3`` and ``signoff-4``, one layout) the registers' mean arrival is 7.67 ns at ss, 4.15 ns at tt and 2.74 ns at ff, with a spread over all registers of 0.37, 0.21 and 0.16 ns; on the reduced layout (run ``signoff-4r``) it is 7.35, 3.98 and 2.63 ns, with a spread of 0.47, 0.26 and 0.19 ns. The trunk and branches bring the taps to about 3.7 ns at ss. Each tap is then padded to the tap with the slowest leaf tree, and the slowest leaf trees are those behind the clock gates, which need up to three levels of buffers and short wires to keep their edges within 0.5 ns at ss. The port budgets count from the mean arrival, so the insertion delay costs no port budget, and a parent balances it as the sink delay of the clock pin. It does cost setup through the 5% derate on the part of the tree that two registers do not share. Shorter leaf trees behind the gates, and a trunk on met5, would shorten it. Neither was tried, since closure met timing with this tree.
 
 A plain tree from the pin would not meet the 300 ps bound. From a root at 2,690 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
 
@@ -136,12 +136,12 @@ The limit is 3% of 1.8 V, 54 mV, on each rail at the typical corner. Each macro 
 Utilization
 ~~~~~~~~~~~
 
-Utilization counts cells, taps and macros over the core. The base starts at 40%, and taps, the clock tree and repair add some points. The reduced revision keeps the netlist and loses the southern 22 rows (59.84 um) of the core, so its utilization is the base's divided by 0.96: about 44% at 42% in the base, against the limit of 48%.
+Utilization counts cells, taps and macros over the core. The base starts at 40%, and taps, the clock tree and repair add some points. The reduced revision keeps the netlist and loses the southern 4% of the core, rounded up to whole rows, so its utilization is about the base's divided by 0.96. The built core is 1,583.04 um tall, so the strip is 24 rows, 65.28 um, and the signed-off layouts reach 43.7% in the base and 45.7% in the reduced revision (runs ``signoff-4`` and ``signoff-4r``), against the limit of 48%.
 
 Reduced revision
 ----------------
 
-The reduced revision is placed and routed from the base's scan-inserted netlist, unchanged, in an outline whose south edge rises by 59.84 um. North, east and west pins stay at their base positions, which lie above the southern 4%, and south pins move north with the edge and keep their order and x positions. Pins are compared with the north-west corner held fixed.
+The reduced revision is placed and routed from the base's scan-inserted netlist, unchanged, in an outline whose south edge rises by the southern 4% rounded up to whole rows, 65.28 um at the built core. North, east and west pins stay at their base positions, which lie above the southern 4%, and south pins move north with the edge and keep their order and x positions. Pins are compared with the north-west corner held fixed.
 
 Verification
 ------------

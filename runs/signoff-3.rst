@@ -192,9 +192,9 @@ Own checks and views
 
 The GDS files that sign-off read are these. Each GDS carries the time it was written, so a rebuild gives the same contents under another SHA-256.
 
-======== ================================================================== =============
-Revision GDS SHA-256                                                        Bytes
-======== ================================================================== =============
-base     ``180ab63432a8b6f2fd4cd4dcdfc6f0978cefce7062b087b85f756182920d5e3b`` 146,762,474
-reduced  ``638443904f9cfb4b98a8fa1dab526e36e05079074bd1bff2bec7c0c87c4925ec`` 140,216,656
-======== ================================================================== =============
+======== ====================================================================== =============
+Revision GDS SHA-256                                                            Bytes
+======== ====================================================================== =============
+base     ``180ab63432a8b6f2fd4cd4dcdfc6f0978cefce7062b087b85f756182920d5e3b``   146,762,474
+reduced  ``638443904f9cfb4b98a8fa1dab526e36e05079074bd1bff2bec7c0c87c4925ec``   140,216,656
+======== ====================================================================== =============

@@ -4,30 +4,30 @@ Itri-AMF is the acquisition memory front end of an eight-channel oscilloscope AS
 
 ![Base revision, routed](doc/images/amf-base-layout.png)
 
-The picture shows the signed-off base revision (run `signoff-3`, drawn by `make pictures`): the eight FIFO macros along the north side with the write and read channels between them, the AXI port logic above the south pins and the readers and decimator in the east region. doc/images also holds each revision's placement density and clock tree pictures.
+The picture shows the signed-off base revision (run `signoff-4`, drawn by `make pictures`): the eight FIFO macros along the north side with the write and read channels between them, the AXI port logic above the south pins and the readers and decimator in the east region. doc/images also holds each revision's placement density and clock tree pictures.
 
 ## Status
 
-The base revision is **signed off**: the whole run `signoff-3` printed SIGNOFF PASS amf-base on the layout of commit 5c46c5e, from the frozen RTL (commit 3dde27c). The reduced revision's whole run `signoff-3r` on the layout of the same commit is in progress, so the reduced revision is not yet signed off. No release run (`--release`) has been made.
+Both revisions are **signed off**: the whole runs `signoff-4` and `signoff-4r` printed SIGNOFF PASS amf-base and SIGNOFF PASS amf-reduced on the layouts of commit 9ac50ba, from the frozen RTL (commit 3dde27c), and recorded their figures in runs/signoff.csv. The release runs (`signoff run --release`) on the same layouts have not finished, so nothing is released yet.
 
-All figures below come from the whole sign-off runs `signoff-3` (base) and `signoff-3r` (reduced) on the layouts of commit 5c46c5e, recorded in runs/signoff.csv, unless a row names another run. The RTL is frozen at commit 3dde27c. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
+All figures below come from those two runs (runs/signoff-4.rst), unless a row names another source. The RTL is frozen at commit 3dde27c. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|
-| Core clock | 12.0 ns at ss_100C_1v60, 0.36 ns uncertainty, 5% OCV | +0.211 ns setup slack | run in progress |
-| Hold | met at every corner, 0.05 ns uncertainty | +0.085 ns | run in progress |
-| Port register skew | within 300 ps of the mean | 0.227 ns | run in progress |
-| Clock insertion, mean at ss / tt / ff | none stated (flow's clock report of the same layouts) | 7.67 / 4.15 / 2.74 ns | 7.21 / 3.91 / 2.58 ns (flow report) |
+| Core clock | 12.0 ns at ss_100C_1v60, 0.36 ns uncertainty, 5% OCV | +0.211 ns setup slack | +0.061 ns |
+| Hold | met at every corner, 0.05 ns uncertainty | +0.085 ns | +0.084 ns |
+| Port register skew | within 300 ps of the mean | 0.227 ns | 0.190 ns |
+| Clock insertion, mean at ss / tt / ff | none stated (flow's clock report of the same layouts) | 7.67 / 4.15 / 2.74 ns | 7.35 / 3.98 / 2.63 ns |
 | Throughput | at most 2.0 cycles a row, no lost word | 2.0 cycles a row, 0 lost words (bench `workload`) | same RTL |
 | Pin to FIFO write | at most 4 cycles | 3 cycles, proved for all lanes (formal/lane_writer) | same RTL |
 | Cells | at most 1.5 x 68,000 after synthesis | 44,747 (the planned size is corrected to 44,400) | same netlist |
-| Die area | at most 7,750,000 um2 | 7,700,248 um2 | run in progress |
-| Utilization | 40% at start; reduced revision at most 48% | 43.7% | run in progress |
-| Static IR drop | 3% per rail | 1.48% | run in progress |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | run in progress |
+| Die area | at most 7,750,000 um2 | 7,700,248 um2 | 7,387,017 um2 |
+| Utilization | 40% at start; reduced revision at most 48% | 43.7% | 45.7% |
+| Static IR drop | 3% per rail | 1.48% | 1.49% |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | the same |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same bench |
 | Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | same bench |
-| Power | none stated | 158.7 mW on the workload at tt (101 mW in the macros) | run in progress |
+| Power | none stated | 158.7 mW on the workload at tt (101 mW in the macros) | 158.7 mW (101 mW) |
 
 ## Using it
 
@@ -59,19 +59,20 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 - doc/integration.rst: what a chip team needs to place the block: views, pins, clocks, resets, supply, scan and the reduced revision.
 - doc/design_review.rst: the review findings with their fixes and covering tests.
 - doc/ordering_model.rst: the Murphi models of the DDR ordering rules.
-- runs/: the table of runs and a record of each run that decided something; runs/signoff-3.rst is the record of the runs above.
+- runs/: the table of runs and a record of each run that decided something; runs/signoff-4.rst is the record of the runs above.
 
 ## Closed and open
 
-Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and the base revision's sign-off (`signoff-3`). signoff/pending is empty. The reduced revision keeps every north, east and west pin and raises its 660 south pins by 65.28 um in order (runs/pins-reduced.rst, 0 differences), at 45.7% utilization by the flow's script against the limit of 48%.
+Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and the sign-off of both revisions on the layouts of one commit (`signoff-4`, `signoff-4r`). signoff/pending is empty. The reduced revision keeps every north, east and west pin and raises its 660 south pins by 65.28 um in order (runs/pins-reduced.rst, 0 differences), at 45.7% utilization by the flow's script against the limit of 48%.
 
-Open: the reduced revision's whole run (`signoff-3r`) is in progress; its figures above are marked. The release runs (`signoff run --release` on each revision) have not been made, and `make signoff` has not been run from a clean clone end to end: its layouts, own checks and views ran in a clone of commit 5c46c5e with the layouts copied in, and redid no stage.
+Open: the release runs of both revisions. `make signoff` has not been run from a clean clone end to end. Its steps ran on commit 9ac50ba in the working checkout, one command each: `make layouts` from synthesis, `make own-checks`, and the sign-off command on each revision with `--record`, at 12 cores (`make signoff` uses 8). The reduced revision's first whole run, `signoff-3r`, failed two checks and is recorded with its fixes in runs/signoff-3.rst.
 
 The weaknesses below are known.
 
 - Mutant survivor 102 (`amf_seg_reader`: the `meas` reader's PRE_CUT register loaded while no entry is pending) changes the register only while the reader is idle, and the register is reloaded before any window is sent. No bench check reaches it. The mutant check's proof of that timed out, so it stands as a survivor, not as a proved equivalent.
 - Mutant survivor 9 (`amf_ring_slot`: the slot calculator's busy flag stuck at 1) changes no output of the block, because every start restarts the calculator and the reader takes its slot only at the first done after a start (review finding F5). No run of the top-level bench can catch it. The unit bench `amf_seg` does, but it does not count for the mutant check, which counts 9 as equivalent when its proof finishes within its time and as a survivor when it does not.
 - The display restart run (`display_restart`) is an extra bench of sign-off, since the bench holds the maximum of twelve runs: it counts for coverage and mutants, not for the bench check or at a release.
+- The reduced revision's setup slack at ss is 61 ps, on the `disp_tready` input into its clock gate (runs/signoff-4.rst); the base has 211 ps there.
 - The clock insertion delay is long (7.67 ns at ss on the base), set by the slowest gated leaf trees (doc/plan.rst, section Clock tree). It was not shortened.
 - The Murphi models leave out the decimator, a second table entry, the 4 KB page limit, overflow, resets and compaction (doc/ordering_model.rst).
 - The timing models hold the functional mode only, and agree with the layout at eleven ports that their check reads.
