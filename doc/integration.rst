@@ -204,7 +204,7 @@ The reduced revision's whole sign-off run is ``signoff-4r``, on the layouts of t
 Known limits
 ------------
 
-* Both revisions are signed off (``signoff-4`` and ``signoff-4r``, on the layouts of one commit). The README says whether the release runs (``--release``) have passed.
+* Both revisions are signed off (``signoff-4`` and ``signoff-4r``, on the layouts of one commit). The release runs ``release-1`` and ``release-1r`` (``--release``) passed on the same layouts.
 * The reduced revision has 61 ps of setup slack at ss, on the ``disp_tready`` input into its clock gate, against 211 ps in the base: its clock reaches that gate earlier against the mean. A parent that takes more than the specification's budget from that input breaks it first.
 * The clock insertion delay is long, 7.67 ns at ss on the base, because every tap is padded to the slowest leaf tree behind a clock gate. Balance it at every corner as described under Clocks.
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.

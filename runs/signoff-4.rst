@@ -321,6 +321,19 @@ Hold, mode shift, ff_n40C_1v95
      - +0.095
      - clock skew (+0.33 ns)
 
+Release runs
+------------
+
+After both recorded runs, ``signoff run signoff/amf.toml -D variant=reduced --release`` (run ``release-1r``, 3,684 s) and ``signoff run signoff/amf.toml --release`` (run ``release-1``, 3,654 s) judged the same layouts with the release bars, which admit no open item, count the design's own bench alone for coverage and mutants, and hold the main figures to runs/signoff.csv::
+
+    PASS  record       24 of 24 items passed
+    SIGNOFF PASS amf-reduced: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       24 of 24 items passed
+    SIGNOFF PASS amf-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both printed the same figures as their recorded runs. The GDS below is what they read, and is release 1.0.
+
 Signed-off GDS
 --------------
 

@@ -8,7 +8,7 @@ The picture shows the signed-off base revision (run `signoff-4`, drawn by `make 
 
 ## Status
 
-Both revisions are **signed off**: the whole runs `signoff-4` and `signoff-4r` printed SIGNOFF PASS amf-base and SIGNOFF PASS amf-reduced on the layouts of commit 9ac50ba, from the frozen RTL (commit 3dde27c), and recorded their figures in runs/signoff.csv. The release runs (`signoff run --release`) on the same layouts have not finished, so nothing is released yet.
+Both revisions are **signed off**: the whole runs `signoff-4` and `signoff-4r` printed SIGNOFF PASS amf-base and SIGNOFF PASS amf-reduced on the layouts of commit 9ac50ba, from the frozen RTL (commit 3dde27c), and recorded their figures in runs/signoff.csv. The release runs `release-1` and `release-1r` (`signoff run --release`, which admits no open item and compares the figures with runs/signoff.csv) printed SIGNOFF PASS for both revisions on the same layouts, and those layouts are **release 1.0**.
 
 All figures below come from those two runs (runs/signoff-4.rst), unless a row names another source. The RTL is frozen at commit 3dde27c. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
@@ -28,6 +28,10 @@ All figures below come from those two runs (runs/signoff-4.rst), unless a row na
 | Coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | same bench |
 | Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control | same bench |
 | Power | none stated | 158.7 mW on the workload at tt (101 mW in the macros) | 158.7 mW (101 mW) |
+
+## Release 1.0
+
+Release 1.0 is both revisions as laid out at commit 9ac50ba (the README's figures come from the same layouts). For each revision it holds the GDS, the LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist with and without supply pins, SPEF at the three corners, the SDC of the `func` and `shift` modes, and the scan description, together with the pin report of the reduced revision against the base (runs/pins-reduced.rst). None of these is committed: `make views` builds them into `build/amf/<revision>/views/` from the checkout, and doc/integration.rst says how to use them. runs/signoff-4.rst records the SHA-256 and size of each released GDS. A rebuild gives the same layout (the base's final DEF was rebuilt byte for byte for signoff-4); the GDS carries the time it was written, so its hash differs.
 
 ## Using it
 
@@ -63,9 +67,9 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 
 ## Closed and open
 
-Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and the sign-off of both revisions on the layouts of one commit (`signoff-4`, `signoff-4r`). signoff/pending is empty. The reduced revision keeps every north, east and west pin and raises its 660 south pins by 65.28 um in order (runs/pins-reduced.rst, 0 differences), at 45.7% utilization by the flow's script against the limit of 48%.
+Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, the sign-off of both revisions on the layouts of one commit (`signoff-4`, `signoff-4r`), and release 1.0 (`release-1`, `release-1r`). signoff/pending is empty. The test command `make ci` passed in a clean clone of commit fe46a44, with an empty HOME, in 47 minutes on 3 cores. The reduced revision keeps every north, east and west pin and raises its 660 south pins by 65.28 um in order (runs/pins-reduced.rst, 0 differences), at 45.7% utilization by the flow's script against the limit of 48%.
 
-Open: the release runs of both revisions. `make signoff` has not been run from a clean clone end to end. Its steps ran on commit 9ac50ba in the working checkout, one command each: `make layouts` from synthesis, `make own-checks`, and the sign-off command on each revision with `--record`, at 12 cores (`make signoff` uses 8). The reduced revision's first whole run, `signoff-3r`, failed two checks and is recorded with its fixes in runs/signoff-3.rst.
+Open: `make signoff` has not been run from a clean clone end to end. Its steps ran on commit 9ac50ba in the working checkout, one command each: `make layouts` from synthesis, `make own-checks`, and the sign-off command on each revision with `--record` and then with `--release`, at 12 cores (`make signoff` uses 8). The reduced revision's first whole run, `signoff-3r`, failed two checks and is recorded with its fixes in runs/signoff-3.rst.
 
 The weaknesses below are known.
 
