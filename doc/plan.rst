@@ -100,11 +100,43 @@ Power uses met1 rails, met4 straps running north-south and met5 straps running e
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits among the AXI pins on the south edge. From a root buffer above the southern 4%, a trunk runs to the die's centre, and a tree of matched branches on met3 and met4, with double width and spacing, fans out to taps in every region. Each branch is padded so that every tap sees the insertion delay of the longest one. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its channel. Registers on port paths must arrive within 300 ps of the mean at every corner, so the flow reports each tap's arrival at ss, tt and ff before it builds the leaf trees. ``ring_clk`` has a small tree in the west end.
+The ``clk`` pin sits among the AXI pins on the south edge. A root buffer above the southern 4% beside the pin drives one wire to the core's centre. From there a balanced tree splits the core across its longer side, five times, into 32 regions of about 560 by 370 um, and each region that holds registers gets a tap at their centre. At every branch point each child has a ``clkbuf_16`` of its own, so every buffer of the trunk drives one wire to one load. Wires of the trunk run on met3 to met5 with double width and spacing. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its channel.
 
-The insertion delay that results is long. On the signed-off base layout (runs ``signoff-3`` and ``signoff-4``, one layout) the registers' mean arrival is 7.67 ns at ss, 4.15 ns at tt and 2.74 ns at ff, with a spread over all registers of 0.37, 0.21 and 0.16 ns; on the reduced layout (run ``signoff-4r``) it is 7.35, 3.98 and 2.63 ns, with a spread of 0.47, 0.26 and 0.19 ns. The trunk and branches bring the taps to about 3.7 ns at ss. Each tap is then padded to the tap with the slowest leaf tree, and the slowest leaf trees are those behind the clock gates, which need up to three levels of buffers and short wires to keep their edges within 0.5 ns at ss. The port budgets count from the mean arrival, so the insertion delay costs no port budget, and a parent balances it as the sink delay of the clock pin. It does cost setup through the 5% derate on the part of the tree that two registers do not share. Shorter leaf trees behind the gates, and a trunk on met5, would shorten it. Neither was tried, since closure met timing with this tree.
+Release 1.0 used the same regions with one buffer for both children of a branch point, repeaters on the trunk and on the first branches, and a delay stage ahead of every tap. Its registers' mean arrival was 7.67 ns at ss (base, runs ``signoff-3`` and ``signoff-4``, one layout), and the flow's clock report of that layout shows where it went:
 
-A plain tree from the pin would not meet the 300 ps bound. From a root at 2,690 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
+======================================================  =============  =================================================================
+Part of the path at ss, release 1.0 base                Delay          Cause
+======================================================  =============  =================================================================
+Pin to the earliest tap's output                        4.42 ns        10 cells, 0.30 to 0.58 ns each
+Tap to registers behind the ``u_disp.u_out`` skid gate  3.0 to 3.3 ns  321 registers from x = 3,392 to 4,761 um, 76 buffers in 12 levels
+Tap to registers behind other gates                     1.2 to 1.9 ns  The gate and two or three buffer levels
+Tap to ungated registers                                0.0 to 0.9 ns  Up to three levels
+======================================================  =============  =================================================================
+
+Every tap was padded to the one over the skid gate's tree, so 145 delay cells went into the other taps and the mean came to 7.67 ns. Release 1.1 takes the delay out at its three sources.
+
+- Trunk. A ``clkbuf_16`` at ss with a 0.2 ns input edge takes 0.26 ns into 0.04 pF and 0.48 ns into 0.18 pF, and a double-width trunk wire holds about 0.2 fF/um. With a buffer for each child, the widest load is the root's 1,230 um to the centre and the centre's 1,120 um to each half, about 0.25 pF or 0.5 ns, and the shorter branches below take 0.3 to 0.35 ns. No wire is long enough to need a repeater. Root, centre, four branch levels and the tap are seven cells, about 2.5 ns to the tap's output at ss.
+- Clock gates. A gate whose registers lie more than about 400 um apart is cloned, with the same enable and test enable, one clone at the centre of each cluster of its registers. No gated tree then needs more than two buffer levels. A gated leaf takes about 0.2 ns to the gate, 0.4 ns through it and 0.6 ns for two levels, 1.2 to 1.4 ns from the tap.
+- Delay stages. The taps are balanced at the common arrival set by the slowest leaf tree, and a tap gets a delay stage only if it is early against that arrival. The slowest tap is fed straight from its branch, so no tap waits for a cell that only evens it out.
+
+The registers' mean arrival at ss is then the tap's 2.5 ns plus the slowest leaf's 1.4 ns, about 3.9 ns. Release 1.0 gave 0.54 of the ss delay at tt and 0.36 at ff, and the same ratios give the other corners. The registers' spread is the taps' tolerance of 0.03 ns on each side plus the leaf trees' own skew of up to 0.15 ns, and release 1.0's spread at ff was 0.43 of that at ss.
+
+=======================================  =======  =======  =======  =================================================================================
+Figure, clock report on extracted wires  ss       tt       ff       Limit for release 1.1
+=======================================  =======  =======  =======  =================================================================================
+Tap output                               2.5 ns   1.4 ns   0.9 ns   None
+Mean insertion at the registers          3.9 ns   2.1 ns   1.4 ns   At most 4.5 ns at ss
+Spread over all registers                0.21 ns  0.12 ns  0.09 ns  0.30 ns at ss, and at ff no more than release 1.0 (0.16 ns base, 0.19 ns reduced)
+Port registers from the mean             0.15 ns  0.10 ns  0.07 ns  0.30 ns at every corner
+=======================================  =======  =======  =======  =================================================================================
+
+Setup and hold gain from the shorter tree. The 5% derate on each side applies to the part of the tree that two registers do not share, which runs from the centre down for registers under different halves of the core. That part was about 7.2 ns at ss and 2.4 ns at ff in release 1.0, and costs 0.72 ns of setup and 0.24 ns of hold there. In release 1.1 it is about 3.5 ns at ss and 1.2 ns at ff, which costs 0.35 ns and 0.12 ns. The reduced revision's worst setup path in release 1.0 ran from ``disp_tready`` into the skid gate, whose clock arrived 3.4 ns ahead of the mean. The input's budget counts from the mean, so the gate lost those 3.4 ns. After cloning, the gate's clock comes about 1.0 ns ahead of the mean. Hold between registers under different taps has the spread above and 0.12 ns of derate at ff, against 0.16 and 0.24 ns in release 1.0, and the repair's 0.10 ns margin covers the rest.
+
+The clock network's power at tt falls with the delay cells, the deep gated trees and the shorter repeater chains that the new tree leaves out. The flow's clock report gives the figures of the table above on every layout and fails if the mean at ss exceeds 4.5 ns, the spread exceeds 0.30 ns at ss or the release 1.0 figure at ff, or a port register lies more than 0.30 ns from the mean.
+
+``ring_clk`` comes in on the west edge at y = 713 um. The placer puts the ring node near x = 3,100 um, beside the core registers and the FIFO control that its control bus and status snapshots connect to, and not in the west end. The ring clock's tree therefore runs about 2.9 mm east before it reaches its 730 registers, which takes 1.5 ns at ss in three ``clkbuf_16`` stages, and the tree builder then adds up to five levels including the ring's two clock gates. Its mean insertion of 3.58 ns at ss costs nothing against the 40 ns period. Its port budgets count from its own mean, and its crossings to ``clk`` are bounded with the latency ignored. It is left as it is.
+
+A plain tree from the pin would not meet the 300 ps bound. From a root at 2,893 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
 
 Budgets
 -------
@@ -126,7 +158,7 @@ Crossings                       12 ns maximum delay, clock latency ignored
 Clock skew
 ~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the registers, so registers on port paths must arrive within 300 ps of that mean at every corner. The branch padding above holds the taps together, and the leaf trees below each tap add at most about 100 ps of spread.
+Port budgets count from the mean clock arrival at the registers, so registers on port paths must arrive within 300 ps of that mean at every corner. The taps are balanced at ss, tt and ff to within 0.03 ns of the common arrival at ss, and the leaf trees below each tap add at most 0.15 ns of spread. Scan chains run across many taps, and the shift mode's hold between two chain neighbours under different taps meets that spread and the derate of the part of the tree they do not share. The hold repair runs with ``scan_en`` free, so these shift paths are repaired with the functional ones.
 
 IR drop
 ~~~~~~~
