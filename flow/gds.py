@@ -45,5 +45,8 @@ for number in range(68, 73):
     drawing = layout.layer(number, 20)
     top.shapes(drawing).insert(top.shapes(pins))
 
-layout.write(output)
+# Write no time of writing, so that the same DEF gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"gds: wrote {output}, {len(used)} cells used")
