@@ -10,21 +10,23 @@ Views
 
 ``make views`` builds the views of both revisions into ``build/amf/<revision>/views/``, where ``<revision>`` is ``base`` or ``reduced``.
 
-=================================== =========================================================================================
-File                                Contents
-=================================== =========================================================================================
-``amf_<revision>.gds``              The flow's final layout, copied unchanged, with ``amf_<revision>.gds.txt`` holding its SHA-256 and size
-``amf_<revision>.lef``              Abstract with the outline, the pins and their antenna figures, and the obstructions
-``amf_<revision>.v``                Final netlist
-``amf_<revision>_pg.v``             Final netlist with the VDD and VSS connections, for LVS
-``amf_<revision>_<corner>.spef``    Parasitics of the final layout at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-``amf_<revision>_<corner>.lib``     Timing model of the block at that corner
-``amf_func.sdc``, ``amf_shift.sdc`` The block's constraints of the functional and the scan shift mode, each in one file
-``amf_<revision>_scan.md``          Scan chains and test protocol, traced from the final netlist
-``amf_reduced_pins.rst``            Every pin of the reduced revision against the base
-=================================== =========================================================================================
+============================================= =========================================================================================
+File                                          Contents
+============================================= =========================================================================================
+``amf_<revision>.gds``                        The flow's final layout, copied unchanged, with ``amf_<revision>.gds.txt`` holding its SHA-256 and size
+``amf_<revision>.lef``                        Abstract with the outline, the pins and their antenna figures, and the obstructions
+``amf_<revision>.v``                          Final netlist
+``amf_<revision>_pg.v``                       Final netlist with the VDD and VSS connections, for LVS
+``amf_<revision>_<corner>.spef``              Parasitics of the final layout at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``amf_<revision>_func_<corner>.lib``          Timing model of the block in the functional mode at that corner
+``amf_<revision>_shift_<corner>.lib``         Timing model of the block in the scan shift mode at that corner
+``amf_<revision>_scan_enable_<corner>.txt``   Timing of ``scan_en`` in the scan shift mode at that corner
+``amf_func.sdc``, ``amf_shift.sdc``           The block's constraints of the functional and the scan shift mode, each in one file
+``amf_<revision>_scan.md``                    Scan chains and test protocol, traced from the final netlist
+``amf_reduced_pins.rst``                      Every pin of the reduced revision against the base
+============================================= =========================================================================================
 
-The build checks its own views. Every pin of the abstract must equal the final DEF's in name, layer and box. Each timing model must agree with the layout's own timing within 15 ps, at eleven ports on the four edges, for setup, hold and clock-to-output. The pin report must find the kept pins in place and the south pins raised with the edge. ``make views-check-bad`` and ``make pin-report-bad`` show each check refusing a damaged input.
+The build checks its own views. Every pin of the abstract must equal the final DEF's in name, layer and box. Each functional model must agree with the layout's own timing within 15 ps at eleven ports on the four edges, and each shift model at the scan inputs and outputs of chains 0 and 15, for setup, hold and clock-to-output. The scan enable report must find every scan multiplexer and clock gate reached from ``scan_en`` with positive slack. The pin report must find the kept pins in place and the south pins raised with the edge. ``make views-check-bad``, ``make scan-enable-report-bad`` and ``make pin-report-bad`` show each check refusing a damaged input.
 
 Outline and pins
 ----------------
@@ -137,11 +139,27 @@ West, ``scan_*``                           4.8 ns input and output          ``cl
 
 The minimum input and output delays are 0 ns. The block is timed with a ``sky130_fd_sc_hd__buf_4`` driving every input, 10 fF on every output and 20 fF on the stream outputs, 0.36 ns of setup and 0.05 ns of hold uncertainty, and 5% derates, early and late, on cells and wires (10% on the macros, which have a typical view only).
 
-Each timing model was written in a session of its own, with only its corner loaded, from the routed layout with that corner's parasitics and the functional constraints. The clock ports were left undriven, because your timing adds your own clock driver's delay. Use the models as follows:
+Each revision has two timing models at each corner, one for each signed-off mode. Use ``amf_<revision>_func_<corner>.lib`` when you time the chip in functional operation and ``amf_<revision>_shift_<corner>.lib`` when you time scan shift. Each model was written in a session of its own, with only its corner loaded, from the routed layout with that corner's parasitics and the constraints of its mode. The clock ports were left undriven, because your timing adds your own clock driver's delay.
+
+============================= ================================== ==================================
+Model                         Functional                         Scan shift
+============================= ================================== ==================================
+Constraints                   ``amf_func.sdc``                   ``amf_shift.sdc``
+``scan_en``, ``test_mode``    held at 0, no arcs                 held at 1, no arcs
+``rst_n``, ``ring_rst_n``     setup only                         held inactive, no arcs
+``scan_in``                   setup and hold                     setup and hold
+``scan_out``                  held at 0, no arcs                 clock-to-output
+Other ports                   setup, hold and clock-to-output    setup, hold and clock-to-output
+============================= ================================== ==================================
+
+The scan arcs of chains 0 to 14 are on ``clk`` and those of chain 15 on ``ring_clk``.
+
+Use the models as follows:
 
 * Keep your 5% derates on the block's instance. The models' delay arcs (clock-to-output and the clock tree arcs) carry no derate of their own, and the model check applies the constraints' 5% to them before comparing.
 * Their setup and hold tables already include the block's own on-chip variation, since setup and hold checks take no cell derate.
-* The models describe the functional mode only, with ``scan_en`` and ``test_mode`` at 0. For the shift mode, or for timing across the boundary to the picosecond, time the block flat from ``amf_<revision>_pg.v`` or ``amf_<revision>.v`` with its SPEF and ``amf_shift.sdc`` or ``amf_func.sdc``.
+* Neither model times ``scan_en``, because each mode holds it constant. Its timing stands in the scan enable report (section Test mode and scan).
+* For timing across the boundary to the picosecond, time the block flat from ``amf_<revision>_pg.v`` or ``amf_<revision>.v`` with its SPEF and ``amf_func.sdc`` or ``amf_shift.sdc``.
 
 Both SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which places the port budgets at the registers' mean arrival. Flat timing needs that file, or those lines replaced by your own reference to the mean arrival.
 
@@ -186,7 +204,33 @@ Port            Shift              Capture            Functional
 ``ring_clk``    25 MHz             pulse              25 MHz
 =============== ================== ================== ==================
 
-Hold both resets inactive while the chains shift, because with ``test_mode`` at 1 an asserted reset clears the flip-flops directly. ``scan_en`` is also the test enable of every clock gate, and every flip-flop shifts. Read a chain's last captured bit once ``scan_en`` is 1 again, before the first shift edge, because ``scan_out`` is 0 while ``scan_en`` is 0. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
+Hold both resets inactive while the chains shift, because with ``test_mode`` at 1 an asserted reset clears the flip-flops directly. ``scan_en`` is also the test enable of every clock gate, and every flip-flop shifts. Read a chain's last captured bit once ``scan_en`` is 1 again, before the first shift edge, because ``scan_out`` is 0 while ``scan_en`` is 0. The bit appears at ``scan_out`` at most 1.28 ns after ``scan_en`` rises at the block's pin (2.09 ns in the reduced revision), at ss. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
+
+Neither signed-off mode times ``scan_en``, because each holds it constant. ``make scan-enable-report`` times it on its own, on the routed layout with extracted parasitics at each corner, at the 40 ns shift clocks of ``amf_shift.sdc`` with ``scan_en`` free. It times every path from the pin to the scan multiplexer of each flip-flop and to the test enable of each clock gate, against the budget of the ``scan_*`` ports on ``clk`` (4.8 ns, and 0 ns at least), and against the same budget on ``ring_clk`` for chain 15 and the ring's two clock gates. It fails on a negative slack, and when ``scan_en`` does not reach every one of those pins. The figures below come from release 1.0 (commit 9ac50ba).
+
+======================================= ============== ============== ==============
+Figure                                  ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+======================================= ============== ============== ==============
+Latest arrival from the pin, base       7.97 ns        4.52 ns        3.09 ns
+Worst setup slack, base                 23.49 ns       28.53 ns       30.60 ns
+Worst hold slack, base                  3.39 ns        1.92 ns        1.30 ns
+Latest arrival from the pin, reduced    7.50 ns        4.28 ns        2.93 ns
+Worst setup slack, reduced              23.61 ns       28.60 ns       30.64 ns
+Worst hold slack, reduced               4.84 ns        2.71 ns        1.81 ns
+======================================= ============== ============== ==============
+
+The worst setup slack lies at a clock gate at every corner, because a gate takes its clock above the leaf tree that it drives, well before the registers do. From these figures the tester must hold ``scan_en`` stable over the window below around every shift edge and the capture edge. The times are taken at the block's ``scan_en`` pin and count from the clock edge at the block's registers (their mean arrival), as the port budgets do, and they include the uncertainty and the derates.
+
+============ ========== ================================== ==================================
+Clock        Revision   Stable from, before the edge (ss)  Stable until, before the edge (ff)
+============ ========== ================================== ==================================
+``clk``      base       11.71 ns                           1.30 ns
+``clk``      reduced    11.59 ns                           1.81 ns
+``ring_clk`` base       9.24 ns                            2.05 ns
+``ring_clk`` reduced    9.16 ns                            2.17 ns
+============ ========== ================================== ==================================
+
+``scan_en`` therefore needs no hold time after an edge, and may change as early as 1.30 ns before a ``clk`` edge. For either revision, change it after the last shift edge and at least 11.71 ns before the capture edge, and after the capture edge and at least 11.71 ns before the first shift edge. If the tester drives both clocks in phase, the ``clk`` figures cover ``ring_clk`` as well. The report times the 40 ns shift period only, so a capture edge that comes sooner after the last shift edge must still leave those 11.71 ns. At the chip's own pins, the window moves by the delay from the chip's ``scan_en`` pin to the block's and by the chip's clock insertion delay to the block.
 
 The reduced revision
 --------------------
@@ -208,6 +252,6 @@ Known limits
 * The reduced revision has 61 ps of setup slack at ss, on the ``disp_tready`` input into its clock gate, against 211 ps in the base: its clock reaches that gate earlier against the mean. A parent that takes more than the specification's budget from that input breaks it first.
 * The clock insertion delay is long, 7.67 ns at ss on the base, because every tap is padded to the slowest leaf tree behind a clock gate. Balance it at every corner as described under Clocks.
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
-* The timing models hold the functional mode only. Scan timing at the chip level needs flat timing with ``amf_shift.sdc``.
-* The models agree with the layout within 15 ps at the eleven ports that the check reads. Other ports are written by the same command from the same session but are not compared one by one.
+* The timing models leave out ``scan_en``, which both modes hold constant. Its window stands under Test mode and scan, from a report of its own rather than from sign-off.
+* The functional models agree with the layout within 15 ps at the eleven ports that their check reads, and the shift models at the scan inputs and outputs of chains 0 and 15. Other ports are written by the same command from the same session but are not compared one by one.
 * The display restart case is checked by an extra bench run, which sign-off counts for coverage and mutants but not in its bench check.

@@ -1,12 +1,12 @@
 # Timing model against the layout
 
 source flow/views/corner.tcl
-# Model of this corner, or the one that MODEL names
-set model_file [expr {[info exists env(MODEL)] ? $env(MODEL) : "$views/${name}_$corner.lib"}]
-puts "models: $model_file against $checkpoint(final) at $corner"
+# Model of this corner and mode, or the one that MODEL names
+set model_file [expr {[info exists env(MODEL)] ? $env(MODEL) : "$views/$model_name.lib"}]
+puts "models: $model_file against $checkpoint(final) at $corner in $mode mode"
 
 # Ports on every edge, with their clock
-set probes {
+set probes(func) {
   acq_data[0]       clk      input
   acq_mark[13]      clk      input
   m_axi_rdata[17]   clk      input
@@ -18,6 +18,14 @@ set probes {
   meas_tvalid       clk      output
   ring_in_data[3]   ring_clk input
   ring_out_data[3]  ring_clk output
+}
+
+# Ends of the first chain and of the ring's chain
+set probes(shift) {
+  scan_in[0]        clk      input
+  scan_in[15]       ring_clk input
+  scan_out[0]       clk      output
+  scan_out[15]      ring_clk output
 }
 
 # The model's delay arcs carry no derate, and a parent's timing gives them
@@ -175,7 +183,7 @@ proc layout_path {from_or_to transition port side clock} {
 set failures 0
 set compared 0
 puts [format "models: %-18s %-6s %-4s %9s %9s %8s %9s" port check edge model layout diff slack]
-foreach {port clock direction} $probes {
+foreach {port clock direction} $probes($mode) {
   set groups [timing_groups $liberty $port]
   if {![llength $groups]} {
     puts "models: FAIL $port is not in the model"
@@ -242,6 +250,6 @@ foreach {port clock direction} $probes {
   }
 }
 
-puts "models: $compared figures compared at $corner, $failures beyond [format %.3f $tolerance] ns"
+puts "models: $compared figures compared at $corner in $mode mode, $failures beyond [format %.3f $tolerance] ns"
 if {$failures || !$compared} { exit 1 }
 puts "models: $model_file agrees with the layout"

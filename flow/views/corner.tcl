@@ -1,11 +1,14 @@
-# One corner of a final layout, for its timing views
+# One corner and mode of a final layout, for its timing views
 
 source flow/settings.tcl
 source flow/finish_settings.tcl
 set corner $env(CORNER)
 if {$corner ni $corners} { error "corner $corner is none of $corners" }
+set mode $env(MODE)
+if {$mode ni {func shift}} { error "mode $mode is neither func nor shift" }
 set views $run/views
 set name amf_$variant
+set model_name ${name}_${mode}_$corner
 
 # Libraries of this corner alone
 define_corners $corner
@@ -13,7 +16,7 @@ read_liberty -corner $corner $kit/libs.ref/$cell_lib/lib/${cell_lib}__$corner.li
 read_liberty -corner $corner $build/views/${fifo_macro}_$corner.lib
 read_db $checkpoint(final)
 
-# Read the functional constraints as signed off, but leave the clock ports
+# Read the mode's constraints as signed off, but leave the clock ports
 # undriven: a driving cell there would count into every arc of the model,
 # and the parent drives the clock with its own tree.
 set ::clock_tree_built 1
@@ -26,7 +29,7 @@ proc set_driving_cell {args} {
   }]
   ::constraint_driving_cell {*}[lrange $args 0 end-1] $ports
 }
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 rename set_driving_cell {}
 rename ::constraint_driving_cell set_driving_cell
 

@@ -1,6 +1,6 @@
-# Liberty timing model of a final layout at one corner
+# Liberty timing model of a final layout at one corner and mode
 
 source flow/views/corner.tcl
 
-write_timing_model -corner $corner -library_name ${name}_$corner -cell_name amf $views/${name}_$corner.lib
-puts "model: $views/${name}_$corner.lib"
+write_timing_model -corner $corner -library_name $model_name -cell_name amf $views/$model_name.lib
+puts "model: $views/$model_name.lib"
