@@ -41,9 +41,10 @@ proc lengthen_pad {pad} {
 # and, on a routed layout, the pad cells that fit the stage's place. Without
 # such a list every pad cell may serve, a stage that falls short even with a
 # slow cell is lengthened first, and the latest tap is the one that is
-# latest with its fastest cell. Every stage keeps the cell nearest the
-# target, chosen twice, because a stage loads its neighbours.
-proc tune_pads {entries pin} {
+# latest with its fastest cell, or the floor, the latest arrival of the taps
+# that have no delay stage. Every stage keeps the cell nearest the target,
+# chosen twice, because a stage loads its neighbours.
+proc tune_pads {entries pin {floor 0.0}} {
   global pad_cells pad_reach_cell slow_corner pad_tolerance
   set all [lmap name $pad_cells {[ord::get_db] findMaster $name}]
   set ::pad_pin $pin
@@ -85,7 +86,7 @@ proc tune_pads {entries pin} {
       lappend earliest [time_at $tap $offset]
     }
   }
-  set target [tcl::mathfunc::max {*}$earliest]
+  set target [tcl::mathfunc::max $floor {*}$earliest]
 
   # Stages that fall short, so that the cell of each stage need not be a
   # slow one, whose steps are coarse
@@ -120,6 +121,7 @@ proc tune_pads {entries pin} {
     $pad setDoNotTouch 1
     if {!$routed} { $pad setPlacementStatus PLACED }
   }
+  if {![llength $entries]} return
   set misses [lmap entry $entries {
     lassign $entry tap pad offset
     set miss [expr {[time_at $tap $offset] - $target}]
@@ -154,4 +156,304 @@ proc registers_below {net} {
     }
   }
   return $found
+}
+
+# Mean arrival of a tap's registers behind the tap's output at the slow
+# corner, or nothing for a tap without registers
+proc leaf_latency {tap} {
+  global slow_corner
+  set pins [registers_below [[$tap findITerm X] getNet]]
+  if {![llength $pins]} { return "" }
+  set times [lmap iterm $pins {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
+  }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins [$tap getName]/X] $slow_corner]}
+}
+proc tap_pad {tap} {
+  [ord::get_db_block] findInst [string map {clk_tap_ clk_pad_} [$tap getName]]
+}
+
+# Taps with a delay stage, each with its stage and leaf latency, and the
+# latest arrival of the taps fed without one
+proc tap_entries {} {
+  global slow_corner
+  set entries {}
+  set floor 0.0
+  foreach tap [[ord::get_db_block] getInsts] {
+    if {![string match clk_tap_* [$tap getName]]} continue
+    set leaf [leaf_latency $tap]
+    if {$leaf eq ""} continue
+    set pad [tap_pad $tap]
+    set output [clock_arrival [get_pins [$tap getName]/X] $slow_corner]
+    puts [format "taps: %s %s, output %.3f ns, leaf latency %.3f ns" [$tap getName] \
+      [expr {$pad eq "NULL" ? "fed from its branch" : [[$pad getMaster] getName]}] $output $leaf]
+    if {$pad eq "NULL"} {
+      set floor [expr {max($floor, $output + $leaf)}]
+    } else {
+      lappend entries [list $tap $pad $leaf]
+    }
+  }
+  list $entries $floor
+}
+
+# Feed a tap straight from its branch: remove its delay stage
+proc bypass_pad {tap} {
+  set pad [tap_pad $tap]
+  set cells {}
+  set cell $pad
+  while 1 {
+    lappend cells $cell
+    set feed [[$cell findITerm A] getNet]
+    set driver [lindex [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match [$pad getName]_* [$driver getName]]} break
+    set cell $driver
+  }
+  set input [$tap findITerm A]
+  set kept [list [$tap isDoNotTouch] [$feed isDoNotTouch]]
+  foreach object [concat $tap $feed $cells [lmap cell $cells {[$cell findITerm X] getNet}]] {
+    $object setDoNotTouch 0
+  }
+  $input disconnect
+  foreach cell $cells {
+    set output [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  $input connect $feed
+  $tap setDoNotTouch [lindex $kept 0]
+  $feed setDoNotTouch [lindex $kept 1]
+}
+
+# Feed the latest tap from its branch, until the latest tap, counted with
+# the fastest cell in each delay stage, is one without a stage
+proc bypass_latest {} {
+  global pad_cells slow_corner
+  set fastest [[ord::get_db] findMaster [lindex $pad_cells 0]]
+  while 1 {
+    estimate_parasitics -placement
+    lassign [tap_entries] entries floor
+    set latest ""
+    set worst $floor
+    foreach entry $entries {
+      lassign $entry tap pad leaf
+      set master [$pad getMaster]
+      set kept [$pad isDoNotTouch]
+      $pad setDoNotTouch 0
+      $pad swapMaster $fastest
+      set time [expr {[clock_arrival [get_pins [$tap getName]/X] $slow_corner] + $leaf}]
+      $pad swapMaster $master
+      $pad setDoNotTouch $kept
+      if {$time > $worst} {
+        set worst $time
+        set latest $tap
+      }
+    }
+    if {$latest eq ""} return
+    puts [format "pads: %s fed from its branch, %.3f ns with its fastest stage" [$latest getName] $worst]
+    bypass_pad $latest
+  }
+}
+
+# Mean clock arrival at a list of register clock pins at the slow corner
+proc mean_arrival {iterms} {
+  global slow_corner
+  set times [lmap iterm $iterms {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
+  }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Groups of register clock pins of clk, from the root down, each with the
+# cell that drives them, its depth below the clock pin and the groups above
+# it
+proc leaf_groups {} {
+  set groups {}
+  set nets [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0 {}]]
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net depth above
+    set driver ""
+    set registers {}
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend registers $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend below [$output getNet] }
+      }
+    }
+    if {$driver ne "" && [llength $registers]} {
+      lappend groups [list $driver $registers $depth $above]
+      set above [concat $above [expr {[llength $groups] - 1}]]
+    }
+    foreach child $below { lappend nets [list $child [expr {$depth + 1}] $above] }
+  }
+  return $groups
+}
+
+# Arrival of each group of registers: its driver's output plus the group's
+# offset behind it
+proc group_times {groups} {
+  global slow_corner
+  lmap group $groups {
+    lassign $group driver pin offset
+    expr {[clock_arrival [get_pins $pin] $slow_corner] + $offset}
+  }
+}
+
+# Put a delay cell ahead of a cell's clock input
+proc delay_ahead {driver master} {
+  set block [ord::get_db_block]
+  set input [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set feed [$input getNet]
+  set kept [list [$driver isDoNotTouch] [$feed isDoNotTouch]]
+  $driver setDoNotTouch 0
+  $feed setDoNotTouch 0
+  set cell [odb::dbInst_create $block $master [$driver getName]_delay_[incr ::pad_serial]]
+  lassign [$driver getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $input disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm X] connect [odb::dbNet_create $block [$cell getName]_out]
+  $input connect [[$cell findITerm X] getNet]
+  $driver setDoNotTouch [lindex $kept 0]
+  $feed setDoNotTouch [lindex $kept 1]
+  return $cell
+}
+
+# Master whose delay is nearest a wanted delay
+proc nearest_master {delays wanted} {
+  set best {}
+  dict for {master delay} $delays {
+    if {$best eq "" || abs($delay - $wanted) < [lindex $best 0]} { set best [list [expr {abs($delay - $wanted)}] $master] }
+  }
+  lindex $best 1
+}
+
+# Delay each group of registers that comes early against the latest group,
+# with a delay cell ahead of the cell that drives it. The tree builder
+# balances gated trees of different depth only coarsely, and the routed wires
+# move the groups by up to 0.15 ns against the placement's estimate. A cell
+# delays the groups below it too, so it takes the least that any of them
+# misses. Each timing query after an edit times the clock network again, so
+# the cells of one depth are chosen together from a table of their delays,
+# the depths from the root down, and three more passes correct them by
+# their own delay. The weakest buffers are left out, because their delay
+# follows their load too closely for the table.
+proc even_leaves {} {
+  global slow_corner leaf_tolerance leaf_delay_cells pad_chain_cell leaf_buffers
+  set groups {}
+  set depths {}
+  set below {}
+  foreach group [leaf_groups] {
+    lassign $group driver registers depth above
+    set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
+    set pin [$driver getName]/[$output getName]
+    set index [llength $groups]
+    dict lappend depths $depth $index
+    dict lappend below $index $index
+    foreach upper $above { dict lappend below $upper $index }
+    lappend groups [list $driver $pin [expr {[mean_arrival $registers] - [clock_arrival [get_pins $pin] $slow_corner]}]]
+  }
+  set times [group_times $groups]
+  set target [tcl::mathfunc::max {*}$times]
+  set first [lsearch -exact [lmap time $times {expr {$time < $target - $leaf_tolerance}}] 1]
+  if {$first < 0} {
+    puts [format "leaves: 0 of %d register groups delayed, all within %.3f ns of %.3f ns" [llength $groups] $leaf_tolerance $target]
+    return 0
+  }
+
+  # Delay of each cell, measured ahead of the first early group
+  set masters [lmap name $leaf_delay_cells {[ord::get_db] findMaster $name}]
+  set probe [delay_ahead [lindex $groups $first 0] [lindex $masters 0]]
+  set delays {}
+  foreach master $masters {
+    $probe swapMaster $master
+    dict set delays $master [expr {[clock_arrival [get_pins [$probe getName]/X] $slow_corner] - \
+      [clock_arrival [get_pins [$probe getName]/A] $slow_corner]}]
+  }
+  set chain [[ord::get_db] findMaster $pad_chain_cell]
+  set longest [tcl::mathfunc::max {*}[dict values $delays]]
+  set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+  puts [format "leaves: delay cells from %.3f to %.3f ns at %s" $shortest $longest $slow_corner]
+
+  # Take the measuring cell out again
+  set driver [lindex $groups $first 0]
+  set input [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set feed [[$probe findITerm A] getNet]
+  set output [[$probe findITerm X] getNet]
+  set kept [list [$driver isDoNotTouch] [$feed isDoNotTouch]]
+  $driver setDoNotTouch 0
+  $feed setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $probe
+  odb::dbNet_destroy $output
+  $input connect $feed
+  $driver setDoNotTouch [lindex $kept 0]
+  $feed setDoNotTouch [lindex $kept 1]
+  set cells {}
+
+  # Cells of each depth, sized from the table and then corrected
+  foreach pass {0 1 2 3} {
+    foreach depth [lsort -integer [dict keys $depths]] {
+      set times [group_times $groups]
+      foreach index [dict get $depths $depth] {
+        set miss [tcl::mathfunc::min {*}[lmap other [dict get $below $index] {expr {$target - [lindex $times $other]}}]]
+        if {[dict exists $cells $index]} {
+          if {abs($miss) <= $leaf_tolerance / 2} continue
+          set cell [dict get $cells $index]
+          set delay [expr {[clock_arrival [get_pins [$cell getName]/X] $slow_corner] - \
+            [clock_arrival [get_pins [$cell getName]/A] $slow_corner]}]
+          $cell swapMaster [nearest_master $delays [expr {$delay + $miss}]]
+          continue
+        }
+        if {$miss <= max($leaf_tolerance, $shortest / 2)} continue
+        set cell [delay_ahead [lindex $groups $index 0] [lindex $masters 0]]
+        while {$miss > $longest} {
+          lengthen_pad $cell
+          set miss [expr {$miss - [dict get $delays $chain]}]
+        }
+        $cell swapMaster [nearest_master $delays $miss]
+        dict set cells $index $cell
+      }
+    }
+  }
+  # Resize the buffer of the tree builder that drives each group still more
+  # than the tolerance off, since a delay cell adds no less than 0.3 ns:
+  # larger where the group is late, smaller where it is early, but no
+  # clkbuf_4 for more than 16 registers, whose edge would then be slow
+  set times [group_times $groups]
+  set sizes [lmap name $leaf_buffers {[ord::get_db] findMaster $name}]
+  set resized 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] driver pin offset
+    set time [lindex $times $index]
+    set buffer [expr {[$driver findITerm A] ne "NULL" && [$driver findITerm X] ne "NULL" && ![string match clk_* [$driver getName]]}]
+    if {abs($time - $target) <= $leaf_tolerance || !$buffer || [llength [dict get $below $index]] > 1} continue
+    set loads [expr {[llength [[[$driver findITerm X] getNet] getITerms]] - 1}]
+    set original [$driver getMaster]
+    set best [list [expr {abs($time - $target)}] $original]
+    foreach master $sizes {
+      if {$master eq $original || ($master eq [lindex $sizes 0] && $loads > 16)} continue
+      $driver swapMaster $master
+      set miss [expr {abs([clock_arrival [get_pins $pin] $slow_corner] + $offset - $target)}]
+      if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+    }
+    if {[lindex $best 1] ne $original} { incr resized }
+    $driver swapMaster [lindex $best 1]
+  }
+  set times [group_times $groups]
+  puts [format "leaves: %d buffers resized" $resized]
+  puts [format "leaves: %d of %d register groups delayed to %.3f ns, all groups from %.3f to %.3f ns" \
+    [dict size $cells] [llength $groups] $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return [dict size $cells]
 }

@@ -86,8 +86,15 @@ foreach clock {clk ring_clk} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
+    set spread [expr {$high - $low}]
     puts [format "clocks: %-8s %-14s %5d registers, latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-      $clock $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+      $clock $corner [llength $times] $low $high $mean $spread]
+    if {[info exists mean_limit($clock,$corner)] && $mean > $mean_limit($clock,$corner)} {
+      lappend failures [format "%s mean latency %.3f ns over %.3f at %s" $clock $mean $mean_limit($clock,$corner) $corner]
+    }
+    if {[info exists spread_limit($clock,$corner)] && $spread > $spread_limit($clock,$corner)} {
+      lappend failures [format "%s skew %.3f ns over %.3f at %s" $clock $spread $spread_limit($clock,$corner) $corner]
+    }
 
     # Port registers against the mean arrival
     set worst 0.0

@@ -72,23 +72,12 @@ foreach span [lrange $gated_tree_spans 1 end] {
 }
 estimate_parasitics -placement
 
-# Even out the taps once more, now with the latency of each leaf tree: its
-# registers' mean arrival behind the tap's output
+# Feed the taps with the slowest leaf trees from their branches, and delay
+# the others to their arrival. Each round counts the leaf latency again.
+bypass_latest
 foreach round {1 2} {
-  set entries {}
-  foreach tap $taps {
-    set pins [registers_below [[$tap findITerm X] getNet]]
-    if {![llength $pins]} continue
-    set output [clock_arrival [get_pins [$tap getName]/X] $slow_corner]
-    set times [lmap iterm $pins {
-      clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
-    }]
-    set leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $output}]
-    puts [format "cts: %s %5d registers, from %.3f to %.3f ns, leaf latency %.3f ns" [$tap getName] \
-      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $leaf]
-    lappend entries [list $tap [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]] $leaf]
-  }
-  tune_pads $entries X
+  lassign [tap_entries] entries floor
+  tune_pads $entries X $floor
 }
 
 # Buffer trees for scan_en and for every reset that reaches many registers.

@@ -67,17 +67,11 @@ proc room {inst} {
 # Even out the taps on the extracted wires. Each delay stage takes only pad
 # cells that fit its place, so that no other cell moves, and the stages whose
 # cell changes are routed again.
+lassign [tap_entries] plain floor
 set entries {}
 set before {}
-foreach tap [$block getInsts] {
-  if {![string match clk_tap_* [$tap getName]]} continue
-  set pins [registers_below [[$tap findITerm X] getNet]]
-  if {![llength $pins]} continue
-  set times [lmap iterm $pins {
-    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
-  }]
-  set leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins [$tap getName]/X] $slow_corner]}]
-  set pad [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]]
+foreach entry $plain {
+  lassign $entry tap pad leaf
   set space [room $pad]
   set fitting {}
   foreach name $pad_cells {
@@ -87,7 +81,7 @@ foreach tap [$block getInsts] {
   lappend entries [list $tap $pad $leaf $fitting]
   dict set before $pad [$pad getMaster]
 }
-tune_pads $entries X
+tune_pads $entries X $floor
 set changed 0
 dict for {pad master} $before {
   if {[$pad getMaster] eq $master} continue
@@ -99,7 +93,20 @@ dict for {pad master} $before {
 }
 puts "eco: $changed delay stages changed"
 
-# Repair the last misses
+# Delay the register groups that come early on the extracted wires, and
+# legalize the delay cells. The cells of this stage are numbered apart from
+# those of the clock tree stage.
+set ::pad_serial 100000
+even_leaves
+detailed_placement
+check_placement
+
+# Repair the last misses, timed with the clock as now tuned
+set_case_analysis 0 [get_ports scan_en]
+set setup [worst_slack max]
+unset_case_analysis [get_ports scan_en]
+set hold [worst_slack min]
+puts [format "eco: tuned worst setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 if {$setup < 0 || $hold < 0} {
   set_case_analysis 0 [get_ports scan_en]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports

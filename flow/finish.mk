@@ -19,7 +19,7 @@ CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_ma
 LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	$(abspath $(BUILD)/views/$(MACRO).lef)
 
-.PHONY: base reduced finish trunk cts groute route eco final gds check-taps check-taps-bad clocks-bad \
+.PHONY: base reduced finish trunk cts groute route eco final gds check-taps check-taps-bad clocks-bad clocks-slow \
 	check-pins check-pins-bad clock-report utilization utilization-bad route-pictures
 
 # Stages of a revision, each from the checkpoint of the one before:
@@ -105,6 +105,12 @@ check-taps-bad: $(BUILD)/base/trunk.odb
 clocks-bad: $(BUILD)/base/trunk.odb
 	VARIANT=base $(LAYOUT) tests/cases/late_tap.tcl 2>&1 | tee $(BUILD)/base/logs/late_tap.log
 	! CHECKPOINT=$(BUILD)/base/late_tap.odb VARIANT=base $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(BUILD)/base/logs/clocks_late_tap.log
+
+# Clock report of a built tree behind a slow root, whose mean latency the
+# report must refuse
+clocks-slow: $(BUILD)/base/cts.odb
+	VARIANT=base $(LAYOUT) tests/cases/late_root.tcl 2>&1 | tee $(BUILD)/base/logs/late_root.log
+	! CHECKPOINT=$(BUILD)/base/late_root.odb VARIANT=base $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(BUILD)/base/logs/clocks_late_root.log
 
 # Utilization of a final layout with rows taken away, which the check must
 # refuse

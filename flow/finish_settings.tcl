@@ -11,19 +11,28 @@ foreach stage {trunk cts groute route eco final} {
 set fast_corner ff_n40C_1v95
 
 # Clock trunk and branches: splits of the core down to the tap regions, the
-# longer side first, so that 32 regions of about 600 by 400 um remain
+# longer side first, so that 32 regions of about 600 by 400 um remain. The
+# root drives the centre, and a buffer of its own drives each child of a
+# branch point, so no wire needs a repeater. The root and the branch points
+# are inverters, six on every path, which take 0.2 ns less than a buffer
+# each at ss.
 set tree_levels 5
 set tree_buffer ${cell_lib}__clkbuf_16
+set trunk_cell ${cell_lib}__clkinv_16
 set tree_margin 8.0
-set trunk_step 500.0
-set tree_span 800.0
-
-# Branch levels whose buffers drive each child from a buffer of its own. The
-# reduced outline's centre and first branches drove their two children at
-# up to 0.525 ns at ss, where the base's stayed within 0.5 ns.
-set tree_split_levels [expr {$variant eq "reduced" ? {0 1} : {}}]
+set trunk_step 2000.0
+set tree_span 1500.0
+set tree_split_levels {0 1 2 3 4}
 set tree_rule clock_trunk
-set tree_layers met3:met4
+set tree_layers met3:met5
+
+# Clock gates whose registers spread wider than this get clones
+set clone_extent 400.0
+set clone_least 8
+set leaf_tolerance 0.040
+set leaf_delay_cells [lmap name {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s15_1
+  clkdlybuf4s18_2 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s25_1 dlygate4sd1_1 dlygate4sd2_1
+  clkdlybuf4s50_2 clkdlybuf4s50_1 dlygate4sd3_1} {string cat ${cell_lib}__ $name}]
 
 # Delay stage ahead of each tap, sized to even out the taps
 set pad_cells [lmap name {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2
@@ -34,6 +43,13 @@ set pad_reach_cell ${cell_lib}__clkdlybuf4s25_1
 set pad_tolerance 0.030
 set pad_room 8
 set tap_spread_limit 0.300
+
+# Limits of the clock report on extracted wires: the mean latency at ss,
+# and the skew over all registers at ss and at ff, where release 1.0 gave
+# 0.156 ns in the base and 0.187 ns in the reduced revision
+set mean_limit(clk,ss_100C_1v60) 4.5
+set spread_limit(clk,ss_100C_1v60) 0.300
+set spread_limit(clk,ff_n40C_1v95) [expr {$variant eq "reduced" ? 0.187 : 0.156}]
 
 # Leaf trees below the taps
 set leaf_buffers [list ${cell_lib}__clkbuf_4 ${cell_lib}__clkbuf_8 ${cell_lib}__clkbuf_16]

@@ -27,18 +27,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
 # Even out the taps again on the routes, whose clock wires come out longer
 # in the east half than the placement foretold
-set entries {}
-foreach tap [$block getInsts] {
-  if {![string match clk_tap_* [$tap getName]]} continue
-  set pins [registers_below [[$tap findITerm X] getNet]]
-  if {![llength $pins]} continue
-  set times [lmap iterm $pins {
-    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
-  }]
-  set leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins [$tap getName]/X] $slow_corner]}]
-  lappend entries [list $tap [$block findInst [string map {clk_tap_ clk_pad_} [$tap getName]]] $leaf]
-}
-tune_pads $entries X
+lassign [tap_entries] entries floor
+tune_pads $entries X $floor
 
 # Leave room beside each delay stage, so that the repair of the routed
 # layout can give it any delay cell without moving its neighbours

@@ -12,6 +12,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set south_reserve [expr {int(ceil($south_share * [$die dy] / double($row_height))) * $row_height}]
 set margin [expr {round($tree_margin * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
 
 # Open the channels: their fences and blockages have served placement, and
 # the tree's cells and the repairs' buffers now need room in them too. Left
@@ -63,13 +64,16 @@ proc legal_point {x y} {
 }
 
 # Buffer of the tree at a point, driving a new net named after it
+proc output_pin {inst} {
+  lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0
+}
 proc tree_buffer {name master x y} {
   set block [ord::get_db_block]
   lassign [legal_point $x $y] x y
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm X] connect [odb::dbNet_create $block ${name}_out]
+  [output_pin $inst] connect [odb::dbNet_create $block ${name}_out]
   return $inst
 }
 proc center {iterm} {
@@ -78,8 +82,8 @@ proc center {iterm} {
 }
 proc drive {from to} {
   global tree_span buffer_master
-  set net [[$from findITerm X] getNet]
-  lassign [center [$from findITerm X]] x0 y0
+  set net [[output_pin $from] getNet]
+  lassign [center [output_pin $from]] x0 y0
   lassign [center [$to findITerm A]] x1 y1
   if {abs($x1 - $x0) + abs($y1 - $y0) > round($tree_span * 1000)} {
     set repeater [tree_buffer [$to getName]_feed $buffer_master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
@@ -91,29 +95,68 @@ proc drive {from to} {
   [$to findITerm A] connect $net
 }
 
-# Move each clock gate to the middle of its registers, so that the gate, its
-# tap and the tree behind it lie in one region. The placer leaves some gates
-# across the macro strip from their registers, and their trees then run
-# round the strip.
-set moved 0
+# Groups of sinks no wider than the clone extent: halve each group across
+# its wider side at the median until it fits, or until a half would hold
+# fewer than the least count
+proc sink_groups {iterms} {
+  global clone_extent clone_least
+  set limit [expr {round($clone_extent * 1000)}]
+  set points [lmap iterm $iterms {concat $iterm [center $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $limit || [llength $iterms] < 2 * $clone_least} {
+    return [list $iterms]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set middle [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lmap point [lrange $sorted 0 $middle-1] {lindex $point 0}]] \
+    [sink_groups [lmap point [lrange $sorted $middle end] {lindex $point 0}]]
+}
+
+# Clone each clock gate whose registers spread wider than the clone extent,
+# one gate for each group of them, and move each gate to the middle of its
+# group. The placer leaves some gates across the macro strip from their
+# registers, and one gate's registers span 1.4 mm; their trees then need
+# up to twelve buffer levels.
+set gates {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {![llength $xs]} continue
-  set middle [expr {[llength $xs] / 2}]
-  lassign [legal_point [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  incr moved
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend gates $inst }
 }
-puts "trunk: $moved clock gates moved to their registers"
+set clones 0
+foreach gate $gates {
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {![llength $loads]} continue
+  set serial 0
+  foreach group [sink_groups $loads] {
+    incr serial
+    if {$serial == 1} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_[expr {$serial - 1}]]
+      foreach pin {CLK GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_clone_[expr {$serial - 1}]]
+      [$inst findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set xs [lsort -integer [lmap iterm $group {lindex [center $iterm] 0}]]
+    set ys [lsort -integer [lmap iterm $group {lindex [center $iterm] 1}]]
+    set middle [expr {[llength $xs] / 2}]
+    lassign [legal_point [lindex $xs $middle] [lindex $ys $middle]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "trunk: [llength $gates] clock gates moved to their registers, $clones clones added"
 
 # Take the sinks off the clock port's net
 set clock_net [[$block findBTerm clk] getNet]
@@ -124,7 +167,7 @@ puts "trunk: [llength $sinks] sinks on clk"
 # Root buffer above the southern share, next to the clock pin
 set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set root [tree_buffer clk_root $buffer_master $pin_x [expr {[$die yMin] + $south_reserve + $row_height}]]
+set root [tree_buffer clk_root $trunk_master $pin_x [expr {[$die yMin] + $south_reserve + $row_height}]]
 [$root findITerm A] connect $clock_net
 set tree_cells [list $root]
 
@@ -132,7 +175,7 @@ set tree_cells [list $root]
 # core's centre, with a repeater every trunk step
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
-lassign [center [$root findITerm X]] x y
+lassign [center [output_pin $root]] x y
 set step [expr {round($trunk_step * $dbu)}]
 set path [expr {abs($center_y - $y) + abs($center_x - $x)}]
 set previous $root
@@ -212,7 +255,7 @@ for {set level 0} {$level < $tree_levels} {incr level} {
     if {![llength [lsearch -all -glob [dict keys $taps] $path*]]} continue
     lassign $box x0 y0 x1 y1
     set name [expr {$level ? "clk_branch_$path" : "clk_center"}]
-    set branch [tree_buffer $name $buffer_master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set branch [tree_buffer $name $trunk_master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     dict set branches $path $branch
     lappend tree_cells $branch
   }
@@ -232,14 +275,14 @@ set twins 0
 foreach path [dict keys $branches] {
   if {[string length $path] ni $tree_split_levels} continue
   set branch [dict get $branches $path]
-  set loads [lmap iterm [[[$branch findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads [lmap iterm [[[output_pin $branch] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] < 2} continue
-  lassign [center [$branch findITerm X]] x y
-  set twin [tree_buffer [$branch getName]_twin $buffer_master $x $y]
+  lassign [center [output_pin $branch]] x y
+  set twin [tree_buffer [$branch getName]_twin $trunk_master $x $y]
   [$twin findITerm A] connect [[$branch findITerm A] getNet]
   set moved [lindex $loads 1]
   $moved disconnect
-  $moved connect [[$twin findITerm X] getNet]
+  $moved connect [[output_pin $twin] getNet]
   lappend tree_cells $twin
   incr twins
 }
@@ -250,8 +293,8 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 foreach cell $tree_cells { $cell setPlacementStatus FIRM }
 
-# Delay stage ahead of each tap, sized so that every tap sees the latest
-# arrival of them all
+# Delay stage ahead of each tap, with the fastest cell until the leaf trees
+# show which taps are early
 set pads {}
 dict for {path tap} $taps {
   set input [$tap findITerm A]
@@ -268,10 +311,6 @@ dict for {path tap} $taps {
   dict set pads $tap $pad
   lappend tree_cells $pad
 }
-set_propagated_clock [get_clocks clk]
-estimate_parasitics -placement
-source flow/clock_pads.tcl
-tune_pads [lmap tap [dict values $taps] {list $tap [dict get $pads $tap] 0.0}] A
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
@@ -283,8 +322,8 @@ foreach cell $tree_cells {
   $cell setPlacementStatus FIRM
   $cell setDoNotTouch 1
   if {![string match clk_tap_* [$cell getName]]} {
-    assign_ndr -ndr $tree_rule -net [[[$cell findITerm X] getNet] getName]
-    [[$cell findITerm X] getNet] setDoNotTouch 1
+    assign_ndr -ndr $tree_rule -net [[[output_pin $cell] getNet] getName]
+    [[output_pin $cell] getNet] setDoNotTouch 1
   }
 }
 
