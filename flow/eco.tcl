@@ -5,6 +5,7 @@ source flow/finish_settings.tcl
 set stage_input $checkpoint(route)
 source flow/open.tcl
 source flow/clock_pads.tcl
+source flow/clock_leaves.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 

@@ -47,7 +47,7 @@ $(eval $(call finish_stage,groute,$(1),$(BUILD)/$(1)/cts.odb))
 $(eval $(call finish_stage,route,$(1),$(BUILD)/$(1)/groute.odb))
 $(BUILD)/$(1)/route_ss_100C_1v60.spef: $(call sums,flow/extract.tcl $(FINISH) $(BUILD)/$(1)/route.odb)
 	VARIANT=$(1) STAGE=route $$(LAYOUT) flow/extract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/extract.log
-$(eval $(call finish_stage,eco,$(1),$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_ss_100C_1v60.spef))
+$(eval $(call finish_stage,eco,$(1),flow/clock_leaves.tcl $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_ss_100C_1v60.spef))
 $(BUILD)/$(1)/antenna_pins.txt: $(call sums,flow/antennas.tcl $(BUILD)/$(1)/eco.odb)
 	VARIANT=$(1) $$(LAYOUT) flow/antennas.tcl 2>&1 | tee $(BUILD)/$(1)/logs/antennas.log
 $(eval $(call finish_stage,final,$(1),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/antenna_pins.txt,finish))

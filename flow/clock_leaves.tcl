@@ -1,0 +1,205 @@
+# Evening out of the register groups of clk
+
+# Mean clock arrival at a list of register clock pins at the slow corner
+proc mean_arrival {iterms} {
+  global slow_corner
+  set times [lmap iterm $iterms {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner
+  }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Groups of register clock pins of clk, from the root down, each with the
+# cell that drives them, its depth below the clock pin and the groups above
+# it
+proc leaf_groups {} {
+  set groups {}
+  set nets [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0 {}]]
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net depth above
+    set driver ""
+    set registers {}
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend registers $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend below [$output getNet] }
+      }
+    }
+    if {$driver ne "" && [llength $registers]} {
+      lappend groups [list $driver $registers $depth $above]
+      set above [concat $above [expr {[llength $groups] - 1}]]
+    }
+    foreach child $below { lappend nets [list $child [expr {$depth + 1}] $above] }
+  }
+  return $groups
+}
+
+# Arrival of each group of registers: its driver's output plus the group's
+# offset behind it
+proc group_times {groups} {
+  global slow_corner
+  lmap group $groups {
+    lassign $group driver pin offset
+    expr {[clock_arrival [get_pins $pin] $slow_corner] + $offset}
+  }
+}
+
+# Put a delay cell ahead of a cell's clock input
+proc delay_ahead {driver master} {
+  set block [ord::get_db_block]
+  set input [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set feed [$input getNet]
+  set kept [list [$driver isDoNotTouch] [$feed isDoNotTouch]]
+  $driver setDoNotTouch 0
+  $feed setDoNotTouch 0
+  set cell [odb::dbInst_create $block $master [$driver getName]_delay_[incr ::pad_serial]]
+  lassign [$driver getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $input disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm X] connect [odb::dbNet_create $block [$cell getName]_out]
+  $input connect [[$cell findITerm X] getNet]
+  $driver setDoNotTouch [lindex $kept 0]
+  $feed setDoNotTouch [lindex $kept 1]
+  return $cell
+}
+
+# Master whose delay is nearest a wanted delay
+proc nearest_master {delays wanted} {
+  set best {}
+  dict for {master delay} $delays {
+    if {$best eq "" || abs($delay - $wanted) < [lindex $best 0]} { set best [list [expr {abs($delay - $wanted)}] $master] }
+  }
+  lindex $best 1
+}
+
+# Delay each group of registers that comes early against the latest group,
+# with a delay cell ahead of the cell that drives it. The tree builder
+# balances gated trees of different depth only coarsely, and the routed wires
+# move the groups by up to 0.15 ns against the placement's estimate. A cell
+# delays the groups below it too, so it takes the least that any of them
+# misses. Each timing query after an edit times the clock network again, so
+# the cells of one depth are chosen together from a table of their delays,
+# the depths from the root down, and three more passes correct them by
+# their own delay. The weakest buffers are left out, because their delay
+# follows their load too closely for the table.
+proc even_leaves {} {
+  global slow_corner leaf_tolerance leaf_delay_cells pad_chain_cell leaf_buffers
+  set groups {}
+  set depths {}
+  set below {}
+  foreach group [leaf_groups] {
+    lassign $group driver registers depth above
+    set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
+    set pin [$driver getName]/[$output getName]
+    set index [llength $groups]
+    dict lappend depths $depth $index
+    dict lappend below $index $index
+    foreach upper $above { dict lappend below $upper $index }
+    lappend groups [list $driver $pin [expr {[mean_arrival $registers] - [clock_arrival [get_pins $pin] $slow_corner]}]]
+  }
+  set times [group_times $groups]
+  set target [tcl::mathfunc::max {*}$times]
+  set first [lsearch -exact [lmap time $times {expr {$time < $target - $leaf_tolerance}}] 1]
+  if {$first < 0} {
+    puts [format "leaves: 0 of %d register groups delayed, all within %.3f ns of %.3f ns" [llength $groups] $leaf_tolerance $target]
+    return 0
+  }
+
+  # Delay of each cell, measured ahead of the first early group
+  set masters [lmap name $leaf_delay_cells {[ord::get_db] findMaster $name}]
+  set probe [delay_ahead [lindex $groups $first 0] [lindex $masters 0]]
+  set delays {}
+  foreach master $masters {
+    $probe swapMaster $master
+    dict set delays $master [expr {[clock_arrival [get_pins [$probe getName]/X] $slow_corner] - \
+      [clock_arrival [get_pins [$probe getName]/A] $slow_corner]}]
+  }
+  set chain [[ord::get_db] findMaster $pad_chain_cell]
+  set longest [tcl::mathfunc::max {*}[dict values $delays]]
+  set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+  puts [format "leaves: delay cells from %.3f to %.3f ns at %s" $shortest $longest $slow_corner]
+
+  # Take the measuring cell out again
+  set driver [lindex $groups $first 0]
+  set input [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set feed [[$probe findITerm A] getNet]
+  set output [[$probe findITerm X] getNet]
+  set kept [list [$driver isDoNotTouch] [$feed isDoNotTouch]]
+  $driver setDoNotTouch 0
+  $feed setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $probe
+  odb::dbNet_destroy $output
+  $input connect $feed
+  $driver setDoNotTouch [lindex $kept 0]
+  $feed setDoNotTouch [lindex $kept 1]
+  set cells {}
+
+  # Cells of each depth, sized from the table and then corrected
+  foreach pass {0 1 2 3} {
+    foreach depth [lsort -integer [dict keys $depths]] {
+      set times [group_times $groups]
+      foreach index [dict get $depths $depth] {
+        set miss [tcl::mathfunc::min {*}[lmap other [dict get $below $index] {expr {$target - [lindex $times $other]}}]]
+        if {[dict exists $cells $index]} {
+          if {abs($miss) <= $leaf_tolerance / 2} continue
+          set cell [dict get $cells $index]
+          set delay [expr {[clock_arrival [get_pins [$cell getName]/X] $slow_corner] - \
+            [clock_arrival [get_pins [$cell getName]/A] $slow_corner]}]
+          $cell swapMaster [nearest_master $delays [expr {$delay + $miss}]]
+          continue
+        }
+        if {$miss <= max($leaf_tolerance, $shortest / 2)} continue
+        set cell [delay_ahead [lindex $groups $index 0] [lindex $masters 0]]
+        while {$miss > $longest} {
+          lengthen_pad $cell
+          set miss [expr {$miss - [dict get $delays $chain]}]
+        }
+        $cell swapMaster [nearest_master $delays $miss]
+        dict set cells $index $cell
+      }
+    }
+  }
+  # Resize the buffer of the tree builder that drives each group still more
+  # than the tolerance off, since a delay cell adds no less than 0.3 ns:
+  # larger where the group is late, smaller where it is early, but no
+  # clkbuf_4 for more than 16 registers, whose edge would then be slow
+  set times [group_times $groups]
+  set sizes [lmap name $leaf_buffers {[ord::get_db] findMaster $name}]
+  set resized 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] driver pin offset
+    set time [lindex $times $index]
+    set size [lsearch -exact $sizes [$driver getMaster]]
+    if {abs($time - $target) <= $leaf_tolerance || $size < 0 || [llength [dict get $below $index]] > 1} continue
+    set loads [expr {[llength [[[$driver findITerm X] getNet] getITerms]] - 1}]
+    set original [$driver getMaster]
+    set best [list [expr {abs($time - $target)}] $original]
+    foreach master $sizes {
+      if {$master eq $original || ($master eq [lindex $sizes 0] && $loads > 16)} continue
+      $driver swapMaster $master
+      set miss [expr {abs([clock_arrival [get_pins $pin] $slow_corner] + $offset - $target)}]
+      if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+    }
+    if {[lindex $best 1] ne $original} { incr resized }
+    $driver swapMaster [lindex $best 1]
+  }
+  set times [group_times $groups]
+  puts [format "leaves: %d buffers resized" $resized]
+  puts [format "leaves: %d of %d register groups delayed to %.3f ns, all groups from %.3f to %.3f ns" \
+    [dict size $cells] [llength $groups] $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return [dict size $cells]
+}
