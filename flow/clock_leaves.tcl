@@ -76,6 +76,22 @@ proc delay_ahead {driver master} {
   return $cell
 }
 
+# Take a delay cell out from ahead of a cell's clock input
+proc take_out {cell driver} {
+  set input [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set feed [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  set kept [list [$driver isDoNotTouch] [$feed isDoNotTouch]]
+  $driver setDoNotTouch 0
+  $feed setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $input connect $feed
+  $driver setDoNotTouch [lindex $kept 0]
+  $feed setDoNotTouch [lindex $kept 1]
+}
+
 # Master whose delay is nearest a wanted delay
 proc nearest_master {delays wanted} {
   set best {}
@@ -132,20 +148,7 @@ proc even_leaves {} {
   set shortest [tcl::mathfunc::min {*}[dict values $delays]]
   puts [format "leaves: delay cells from %.3f to %.3f ns at %s" $shortest $longest $slow_corner]
 
-  # Take the measuring cell out again
-  set driver [lindex $groups $first 0]
-  set input [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
-  set feed [[$probe findITerm A] getNet]
-  set output [[$probe findITerm X] getNet]
-  set kept [list [$driver isDoNotTouch] [$feed isDoNotTouch]]
-  $driver setDoNotTouch 0
-  $feed setDoNotTouch 0
-  $input disconnect
-  odb::dbInst_destroy $probe
-  odb::dbNet_destroy $output
-  $input connect $feed
-  $driver setDoNotTouch [lindex $kept 0]
-  $feed setDoNotTouch [lindex $kept 1]
+  take_out $probe [lindex $groups $first 0]
   set cells {}
 
   # Cells of each depth, sized from the table and then corrected
@@ -173,20 +176,52 @@ proc even_leaves {} {
       }
     }
   }
+
   # Resize the buffer of the tree builder that drives each group still more
   # than the tolerance off, since a delay cell adds no less than 0.3 ns:
   # larger where the group is late, smaller where it is early, but no
-  # clkbuf_4 for more than 16 registers, whose edge would then be slow
+  # clkbuf_4 for more than 16 registers, whose edge would then be slow. A
+  # group that its delay cell made late may do better without it and with
+  # a smaller buffer. The taps stay as they are.
   set times [group_times $groups]
   set sizes [lmap name $leaf_buffers {[ord::get_db] findMaster $name}]
   set resized 0
+  set removed 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] driver pin offset
     set time [lindex $times $index]
     set size [lsearch -exact $sizes [$driver getMaster]]
-    if {abs($time - $target) <= $leaf_tolerance || $size < 0 || [llength [dict get $below $index]] > 1} continue
+    if {abs($time - $target) <= $leaf_tolerance || $size < 0 || [$driver isDoNotTouch]} continue
+    if {[llength [dict get $below $index]] > 1} continue
     set loads [expr {[llength [[[$driver findITerm X] getNet] getITerms]] - 1}]
     set original [$driver getMaster]
+    if {$time > $target && [dict exists $cells $index]} {
+      set cell [dict get $cells $index]
+      set feed [[$cell findITerm A] getNet]
+      set single [expr {[lsearch -glob [lmap iterm [$feed getITerms] {[$iterm getInst] getName}] [$cell getName]_*] < 0}]
+      if {$single} {
+        set master [$cell getMaster]
+        take_out $cell $driver
+        set without [expr {[clock_arrival [get_pins $pin] $slow_corner] + $offset}]
+        set better 0
+        foreach candidate $sizes {
+          if {$candidate eq [lindex $sizes 0] && $loads > 16} continue
+          $driver swapMaster $candidate
+          if {abs([clock_arrival [get_pins $pin] $slow_corner] + $offset - $target) < abs($time - $target)} {
+            set better 1
+            break
+          }
+        }
+        $driver swapMaster $original
+        if {$better || abs($without - $target) < abs($time - $target)} {
+          dict unset cells $index
+          set time $without
+          incr removed
+        } else {
+          dict set cells $index [delay_ahead $driver $master]
+        }
+      }
+    }
     set best [list [expr {abs($time - $target)}] $original]
     foreach master $sizes {
       if {$master eq $original || ($master eq [lindex $sizes 0] && $loads > 16)} continue
@@ -198,7 +233,7 @@ proc even_leaves {} {
     $driver swapMaster [lindex $best 1]
   }
   set times [group_times $groups]
-  puts [format "leaves: %d buffers resized" $resized]
+  puts [format "leaves: %d delay cells taken out again, %d buffers resized" $removed $resized]
   puts [format "leaves: %d of %d register groups delayed to %.3f ns, all groups from %.3f to %.3f ns" \
     [dict size $cells] [llength $groups] $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return [dict size $cells]
