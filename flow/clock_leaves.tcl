@@ -112,7 +112,7 @@ proc nearest_master {delays wanted} {
 # their own delay. The weakest buffers are left out, because their delay
 # follows their load too closely for the table.
 proc even_leaves {} {
-  global slow_corner leaf_tolerance leaf_delay_cells pad_chain_cell leaf_buffers
+  global slow_corner leaf_tolerance leaf_delay_cells pad_chain_cell leaf_buffers leaf_loads
   set groups {}
   set depths {}
   set below {}
@@ -179,8 +179,10 @@ proc even_leaves {} {
 
   # Resize the buffer of the tree builder that drives each group still more
   # than the tolerance off, since a delay cell adds no less than 0.3 ns:
-  # larger where the group is late, smaller where it is early, but no
-  # clkbuf_4 for more than 16 registers, whose edge would then be slow. A
+  # larger where the group is late, smaller where it is early, but never
+  # smaller than the tree builder's for more loads than the smaller size
+  # may drive: leaf buffers of 24 registers cut to clkbuf_8 gave clock pins
+  # edges of 0.26 ns at tt, where sign-off allows 0.15 ns. A
   # group that its delay cell made late may do better without it and with
   # a smaller buffer. The taps stay as they are.
   set times [group_times $groups]
@@ -205,7 +207,7 @@ proc even_leaves {} {
         set without [expr {[clock_arrival [get_pins $pin] $slow_corner] + $offset}]
         set better 0
         foreach candidate $sizes {
-          if {$candidate eq [lindex $sizes 0] && $loads > 16} continue
+          if {[lsearch -exact $sizes $candidate] < $size && $loads > [lindex $leaf_loads [lsearch -exact $sizes $candidate]]} continue
           $driver swapMaster $candidate
           if {abs([clock_arrival [get_pins $pin] $slow_corner] + $offset - $target) < abs($time - $target)} {
             set better 1
@@ -224,7 +226,7 @@ proc even_leaves {} {
     }
     set best [list [expr {abs($time - $target)}] $original]
     foreach master $sizes {
-      if {$master eq $original || ($master eq [lindex $sizes 0] && $loads > 16)} continue
+      if {$master eq $original || [lsearch -exact $sizes $master] < $size && $loads > [lindex $leaf_loads [lsearch -exact $sizes $master]]} continue
       $driver swapMaster $master
       set miss [expr {abs([clock_arrival [get_pins $pin] $slow_corner] + $offset - $target)}]
       if {$miss < [lindex $best 0]} { set best [list $miss $master] }

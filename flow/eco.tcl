@@ -102,22 +102,23 @@ even_leaves
 detailed_placement
 check_placement
 
-# Repair the last misses, timed with the clock as now tuned
+# Repair slew and load, which the delay cells and their legalization move,
+# and the last timing misses, timed with the clock as now tuned
 set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 set setup [worst_slack max]
 unset_case_analysis [get_ports scan_en]
 set hold [worst_slack min]
 puts [format "eco: tuned worst setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 if {$setup < 0 || $hold < 0} {
   set_case_analysis 0 [get_ports scan_en]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   repair_timing -setup -setup_margin 0
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-  detailed_placement
-  check_placement
 }
+detailed_placement
+check_placement
 
 # Route what changed
 global_route -end_incremental

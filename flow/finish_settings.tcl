@@ -29,7 +29,12 @@ set tree_layers met3:met5
 # Clock gates whose registers spread wider than this get clones
 set clone_extent 400.0
 set clone_least 8
+
+# Register groups evened out on the extracted wires: their tolerance, the
+# delay cells, and the most loads that clkbuf_4, clkbuf_8 and clkbuf_16 may
+# drive where a leaf buffer is made smaller
 set leaf_tolerance 0.040
+set leaf_loads {6 12 64}
 set leaf_delay_cells [lmap name {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s15_1
   clkdlybuf4s18_2 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s25_1 dlygate4sd1_1 dlygate4sd2_1
   clkdlybuf4s50_2 clkdlybuf4s50_1 dlygate4sd3_1} {string cat ${cell_lib}__ $name}]
