@@ -1,5 +1,10 @@
 # Evening out of the register groups of clk
 
+# Slowest clock edge at a register that a smaller leaf buffer may leave,
+# below sign-off's 150 ps at tt
+set leaf_edge_limit 0.130
+set leaf_edge_corner tt_025C_1v80
+
 # Mean clock arrival at a list of register clock pins at the slow corner
 proc mean_arrival {iterms} {
   global slow_corner
@@ -113,6 +118,7 @@ proc nearest_master {delays wanted} {
 # follows their load too closely for the table.
 proc even_leaves {} {
   global slow_corner leaf_tolerance leaf_delay_cells pad_chain_cell leaf_buffers leaf_loads
+  global leaf_edge_limit leaf_edge_corner
   set groups {}
   set depths {}
   set below {}
@@ -189,6 +195,7 @@ proc even_leaves {} {
   set sizes [lmap name $leaf_buffers {[ord::get_db] findMaster $name}]
   set resized 0
   set removed 0
+  set smaller {}
   for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] driver pin offset
     set time [lindex $times $index]
@@ -233,9 +240,30 @@ proc even_leaves {} {
     }
     if {[lindex $best 1] ne $original} { incr resized }
     $driver swapMaster [lindex $best 1]
+    if {[lsearch -exact $sizes [lindex $best 1]] < $size} { dict set smaller $driver $original }
+  }
+
+  # Give back its size to each smaller buffer whose registers' clock edges
+  # now come out slower than the limit at tt, which the load count alone
+  # missed where the wires are long
+  set_max_transition $leaf_edge_limit -clock_path [all_clocks]
+  with_output_to_variable text { report_check_types -max_slew -violators -scene $leaf_edge_corner }
+  set_max_transition 0.5 -clock_path [all_clocks]
+  set restored 0
+  foreach {-> name} [regexp -all -inline -line {^(\S+)/CLK\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $text] {
+    set register [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    if {$register eq "NULL"} { set register [[ord::get_db_block] findInst $name] }
+    if {$register eq "NULL"} continue
+    foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] || ![dict exists $smaller [$iterm getInst]]} continue
+      [$iterm getInst] swapMaster [dict get $smaller [$iterm getInst]]
+      dict unset smaller [$iterm getInst]
+      incr restored
+    }
   }
   set times [group_times $groups]
-  puts [format "leaves: %d delay cells taken out again, %d buffers resized" $removed $resized]
+  puts [format "leaves: %d delay cells taken out again, %d buffers resized, %d of them given back their size" \
+    $removed $resized $restored]
   puts [format "leaves: %d of %d register groups delayed to %.3f ns, all groups from %.3f to %.3f ns" \
     [dict size $cells] [llength $groups] $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return [dict size $cells]
