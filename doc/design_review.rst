@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, before design work and again later, each time from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and the interface specification, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
+The plan was reviewed twice, before design work and again later, and its clock plan for release 1.1 a third time before the clock work, each time from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and the interface specification, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
 
 First review
 ------------
@@ -177,8 +177,8 @@ Findings on the layout and its records
    * - F2
      - The clock insertion delay at ss is over half the period, and its OCV costs setup
      - medium
-     - Not shortened. The slowest gated leaf trees set the insertion of every tap, and their depth and short wires are what keeps their edges within 0.5 ns. The record gives insertion and skew at each corner
-     - doc/plan.rst, section Clock tree; runs/signoff-3.rst and runs/signoff-4.rst
+     - Not shortened in release 1.0. The slowest gated leaf trees set the insertion of every tap, and their depth and short wires are what keeps their edges within 0.5 ns. Release 1.1 rebuilds the tree (section Release 1.1 clock review)
+     - doc/plan.rst, section Clock tree; runs/signoff-3.rst, runs/signoff-4.rst and runs/signoff-5.rst
    * - F3
      - The east supply feeds sat 5.6 um inside the die edge
      - medium
@@ -194,3 +194,56 @@ Findings on the layout and its records
      - low
      - The text says what was done: the plan was reviewed twice, from the plan and the requirements alone
      - this document's introduction
+
+Release 1.1 clock review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 3.9 ns mean at ss rests on a 2.5 ns tap and a 1.4 ns leaf, but cloning bounds a gated tree's depth only by its span. A compact gate of 256 registers at 1.9 ns, or a tap at 2.7 ns as the ss tables give, takes the mean to 4.6 ns
+     - high
+     - The root and the branch points of the trunk are ``clkinv_16`` inverters, six on every path, 0.2 ns faster than ``clkbuf_16`` each at ss. Gates are cloned down to groups of four registers, and the gated trees below each tap are delayed to the tap's latest one. The clock report fails above 4.5 ns at ss
+     - the flow's clock report of both revisions (4.09 and 4.21 ns at ss); runs/signoff-5.rst
+   * - C2
+     - A cloned gate is a latch that the synthesized netlist lacks, and the equivalence check of the flow runs before the clock tree
+     - high
+     - A clone takes the original's ``CLK``, ``GATE`` and ``SCE`` nets, the original stays, and clones are named ``<gate>_clone_<n>``. Sign-off's equivalence check proves the final netlists equal to synthesis with the clones. The flow's own equivalence job leaves the clones without a partner and ends undecided, so it stays on the netlist before the clock tree (README, known weaknesses)
+     - sign-off ``equiv`` in signoff-5, signoff-6 and signoff-7r
+   * - C3
+     - The regions' centres fall on the macro strip: level 3 to 5 branch points lie on macros 0, 1, 3, 4, 5 and 6, so the branch pairs are moved 50 to 180 um, and the matched lengths no longer match
+     - medium
+     - Branch points stand at the nearest point clear of the macros, as in release 1.0. The trunk's tap report measures the resulting spread before the leaf trees (0.17 ns at ss), and the delay stage of every tap evens it out after them, on the extracted wires
+     - tap report of the trunk stage; the flow's clock report
+   * - C4
+     - Taps cannot be balanced within 0.03 ns at ss, tt and ff at once, and delay stages of another cell family than the gated trees track them poorly at ff, against a limit of 0.16 ns there
+     - medium
+     - The plan balances at ss only and bounds the other corners by the clock report, which fails when the spread at ff exceeds release 1.0's (0.144 and 0.155 ns on release 1.1, against 0.156 and 0.187 ns)
+     - the flow's clock report at ff
+   * - C5
+     - The root's and the centre's runs of about 1.2 mm each carry some 0.25 pF with no repeater, so their far ends may miss the 0.5 ns slew limit at ss, and their long wires collect antenna charge
+     - medium
+     - An inverter's edge into 0.3 pF is 0.33 ns at ss by the kit's tables. The routed trunk is held to the slew limit by sign-off's electrical check, and to the antenna rule by the repair after global routing and in the ECO. The first whole runs found slow edges elsewhere: the ECO had made leaf buffers smaller, of up to 25 registers in signoff-5 (256 ps at tt) and of four registers on long wires in signoff-6 (215 ps), and had moved cells on long nets without a repair. The ECO now makes a leaf buffer smaller only for few loads, gives it back its size where its registers see edges over 0.13 ns at tt, and repairs slew after its clock changes
+     - sign-off ``electrical``, ``clocks`` and ``antenna`` in signoff-5, signoff-6 and signoff-7r
+   * - C6
+     - The plan placed the ring node in the west end and the ``ring_clk`` pin at y = 713 um; the pin lies 845.6 um below the north edge, and ``ring_clk``'s port registers are not bounded by the clock report
+     - medium
+     - The plan says where the placer puts the ring node (near x = 3,100 um) and why its tree is 3.4 ns at ss. The clock report already bounds the port registers of both clocks against their own means (``ring_clk``'s within 0.04 ns)
+     - the flow's clock report (``ring_clk`` port registers); sign-off ``clocks``
+   * - C7
+     - Hold in the shift mode is argued only at ff, while a scan hop between chain neighbours under different halves needs about 0.6 ns of launch delay at ss
+     - low
+     - Hold is repaired at ss, tt and ff with ``scan_en`` free after the taps and gated trees are evened out, again after global routing, and in the ECO after its own tuning
+     - sign-off ``slack``, hold in both modes at every corner
+   * - C8
+     - The integration notes, the README and finding F2 still give release 1.0's insertion delay and the ``disp_tready`` limit
+     - low
+     - Updated with release 1.1's figures, each naming its run
+     - README; doc/integration.rst

@@ -78,7 +78,7 @@ One row of eight macros runs along the north side below the north band, from the
 South band, east region and west end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The row bus runs from the read channels south and east under the strip to the port logic. The AXI pins sit on the south edge at about 60% of the width, with W to the west of R, and the arbiter and the AW and AR registers sit beside them. The R pipeline runs east to the readers. The east region holds the trigger table, the segment readers, the decimator and the output registers at the east pins. The west end holds the ring node, the core registers and the reset synchronizers, beside the west pins.
+The row bus runs from the read channels south and east under the strip to the port logic. The AXI pins sit on the south edge at about 60% of the width, with W to the west of R, and the arbiter and the AW and AR registers sit beside them. The R pipeline runs east to the readers. The east region holds the trigger table, the segment readers, the decimator and the output registers at the east pins. The ring node and the core registers were planned for the west end, beside the west pins, but the placer puts them near x = 3,100 um, beside the FIFO control.
 
 Pins
 ~~~~
@@ -100,7 +100,7 @@ Power uses met1 rails, met4 straps running north-south and met5 straps running e
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits among the AXI pins on the south edge. A root buffer above the southern 4% beside the pin drives one wire to the core's centre. From there a balanced tree splits the core across its longer side, five times, into 32 regions of about 560 by 370 um, and each region that holds registers gets a tap at their centre. At every branch point each child has a ``clkbuf_16`` of its own, so every buffer of the trunk drives one wire to one load. Wires of the trunk run on met3 to met5 with double width and spacing. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its channel.
+The ``clk`` pin sits among the AXI pins on the south edge. A root inverter above the southern 4% beside the pin drives one wire to the core's centre. From there a balanced tree splits the core across its longer side, five times, into 32 regions of about 597 by 396 um at the built core, and each region that holds registers gets a tap at their centre. The root and every branch point are ``clkinv_16`` inverters, six on every path, and each child of a branch point has an inverter of its own, so every inverter drives one wire to its two children. No wire is long enough to need a repeater. Wires of the trunk run on met3 to met5 with double width and spacing. Branch points that fall on a macro stand at the nearest point clear of it. The tree builder makes the leaf trees below the taps, and each macro's ``clk0`` and ``clk1`` hang on the leaf tree of its region.
 
 Release 1.0 used the same regions with one buffer for both children of a branch point, repeaters on the trunk and on the first branches, and a delay stage ahead of every tap. Its registers' mean arrival was 7.67 ns at ss (base, runs ``signoff-3`` and ``signoff-4``, one layout), and the flow's clock report of that layout shows where it went:
 
@@ -115,26 +115,27 @@ Tap to ungated registers                                0.0 to 0.9 ns  Up to thr
 
 Every tap was padded to the one over the skid gate's tree, so 145 delay cells went into the other taps and the mean came to 7.67 ns. Release 1.1 takes the delay out at its three sources.
 
-- Trunk. A ``clkbuf_16`` at ss with a 0.2 ns input edge takes 0.26 ns into 0.04 pF and 0.48 ns into 0.18 pF, and a double-width trunk wire holds about 0.2 fF/um. With a buffer for each child, the widest load is the root's 1,230 um to the centre and the centre's 1,120 um to each half, about 0.25 pF or 0.5 ns, and the shorter branches below take 0.3 to 0.35 ns. No wire is long enough to need a repeater. Root, centre, four branch levels and the tap are seven cells, about 2.5 ns to the tap's output at ss.
-- Clock gates. A gate whose registers lie more than about 400 um apart is cloned, with the same enable and test enable, one clone at the centre of each cluster of its registers. No gated tree then needs more than two buffer levels. A gated leaf takes about 0.2 ns to the gate, 0.4 ns through it and 0.6 ns for two levels, 1.2 to 1.4 ns from the tap.
-- Delay stages. The taps are balanced at the common arrival set by the slowest leaf tree, and a tap gets a delay stage only if it is early against that arrival. The slowest tap is fed straight from its branch, so no tap waits for a cell that only evens it out.
+- Trunk. A ``clkbuf_16`` at ss with a 0.3 ns input edge takes 0.42 ns into 0.1 pF and 0.53 ns into 0.2 pF, and a ``clkinv_16`` 0.23 and 0.30 ns (the kit's ss Liberty). The inverter's input is five times heavier, 38 fF, which its parent drives in the same wire. With an inverter for each child and no repeater, the taps' inputs come at 2.2 to 2.4 ns at ss on the placement's estimate, against 3.7 ns in release 1.0.
+- Clock gates. A gate whose registers lie more than 400 um apart is cloned, with the same clock, enable and test enable, one clone at the centre of each group of its registers, down to groups of eight. The skid gate's 321 registers then hang on clones of two levels or less.
+- Delay stages. After the leaf trees are built, the tap with the latest registers is fed straight from its branch and loses its delay stage, and so on until the latest tap has none. Every other tap keeps a stage sized to that arrival, at the clock tree stage, after global routing and on the extracted wires.
+- Register groups. The tree builder balances gated trees of different depth only coarsely, and the routed wires move them against its estimate, so on the extracted wires each group of registers behind one cell that comes early against the latest group gets a delay cell ahead of that cell.
 
-The registers' mean arrival at ss is then the tap's 2.5 ns plus the slowest leaf's 1.4 ns, about 3.9 ns. Release 1.0 gave 0.54 of the ss delay at tt and 0.36 at ff, and the same ratios give the other corners. The registers' spread is the taps' tolerance of 0.03 ns on each side plus the leaf trees' own skew of up to 0.15 ns, and release 1.0's spread at ff was 0.43 of that at ss.
+On the layouts of commit afc2010 (run ``signoff-7r`` judged the reduced revision), the flow's clock report gives the figures below. The taps' inputs came at 2.2 to 2.4 ns at ss on the placement's estimate, five taps in the base and two in the reduced revision lost their delay stage, and the ECO delayed 823 and 1,005 register groups by one cell each, or a short chain.
 
-=======================================  =======  =======  =======  =================================================================================
-Figure, clock report on extracted wires  ss       tt       ff       Limit for release 1.1
-=======================================  =======  =======  =======  =================================================================================
-Tap output                               2.5 ns   1.4 ns   0.9 ns   None
-Mean insertion at the registers          3.9 ns   2.1 ns   1.4 ns   At most 4.5 ns at ss
-Spread over all registers                0.21 ns  0.12 ns  0.09 ns  0.30 ns at ss, and at ff no more than release 1.0 (0.16 ns base, 0.19 ns reduced)
-Port registers from the mean             0.15 ns  0.10 ns  0.07 ns  0.30 ns at every corner
-=======================================  =======  =======  =======  =================================================================================
+============================================  ==============  ==============  ==============  =================================================================================
+Figure, clock report on extracted wires       ss              tt              ff              Limit for release 1.1
+============================================  ==============  ==============  ==============  =================================================================================
+Mean insertion, base / reduced                4.09 / 4.21 ns  2.30 / 2.35 ns  1.55 / 1.59 ns  At most 4.5 ns at ss
+Spread over all registers, base / reduced     0.26 / 0.28 ns  0.18 / 0.22 ns  0.14 / 0.16 ns  0.30 ns at ss, and at ff no more than release 1.0 (0.16 ns base, 0.19 ns reduced)
+Port registers from the mean, base / reduced  0.11 / 0.13 ns  0.07 / 0.09 ns  0.06 / 0.08 ns  0.30 ns at every corner
+``ring_clk`` mean insertion, base / reduced   3.40 / 3.34 ns  1.88 / 1.84 ns  1.24 / 1.22 ns  None
+============================================  ==============  ==============  ==============  =================================================================================
 
-Setup and hold gain from the shorter tree. The 5% derate on each side applies to the part of the tree that two registers do not share, which runs from the centre down for registers under different halves of the core. That part was about 7.2 ns at ss and 2.4 ns at ff in release 1.0, and costs 0.72 ns of setup and 0.24 ns of hold there. In release 1.1 it is about 3.5 ns at ss and 1.2 ns at ff, which costs 0.35 ns and 0.12 ns. The reduced revision's worst setup path in release 1.0 ran from ``disp_tready`` into the skid gate, whose clock arrived 3.4 ns ahead of the mean. The input's budget counts from the mean, so the gate lost those 3.4 ns. After cloning, the gate's clock comes about 1.0 ns ahead of the mean. Hold between registers under different taps has the spread above and 0.12 ns of derate at ff, against 0.16 and 0.24 ns in release 1.0, and the repair's 0.10 ns margin covers the rest.
+Setup and hold gain from the shorter tree. The 5% derate on each side applies to the part of the tree that two registers do not share, which runs from the centre down for registers under different halves of the core. That part was about 7.2 ns at ss and 2.4 ns at ff in release 1.0, and cost 0.72 ns of setup and 0.24 ns of hold there. In release 1.1 it is about 4 ns at ss and 1.5 ns at ff, which costs 0.4 ns and 0.15 ns. The reduced revision's worst setup path in release 1.0 ran from ``disp_tready`` into the skid gate, whose clock arrived 3.4 ns ahead of the mean. The input's budget counts from the mean, so the gate lost those 3.4 ns. After cloning, the gate's clock comes about 1 ns ahead of the mean. Hold is repaired at ss, tt and ff with ``scan_en`` free after the taps are evened out, again after global routing, and in the ECO after its own tuning.
 
-The clock network's power at tt falls with the delay cells, the deep gated trees and the shorter repeater chains that the new tree leaves out. The flow's clock report gives the figures of the table above on every layout and fails if the mean at ss exceeds 4.5 ns, the spread exceeds 0.30 ns at ss or the release 1.0 figure at ff, or a port register lies more than 0.30 ns from the mean.
+The clock network's power at tt was expected to fall with the delay stages and deep gated trees that the new tree leaves out, but it rose from 17.7 to 25.3 mW in the reduced revision (run ``signoff-7r``). The evening out of register groups added about 1,000 delay cells that switch every cycle, the clones add 126 latches, and the inverters of the trunk load their parents five times more than buffers do. The flow's clock report gives the figures of the table above on every layout, and fails if the mean at ss exceeds 4.5 ns, the spread exceeds 0.30 ns at ss or the release 1.0 figure at ff, or a port register of either clock lies more than 0.30 ns from its clock's mean.
 
-``ring_clk`` comes in on the west edge at y = 713 um. The placer puts the ring node near x = 3,100 um, beside the core registers and the FIFO control that its control bus and status snapshots connect to, and not in the west end. The ring clock's tree therefore runs about 2.9 mm east before it reaches its 730 registers, which takes 1.5 ns at ss in three ``clkbuf_16`` stages, and the tree builder then adds up to five levels including the ring's two clock gates. Its mean insertion of 3.58 ns at ss costs nothing against the 40 ns period. Its port budgets count from its own mean, and its crossings to ``clk`` are bounded with the latency ignored. It is left as it is.
+``ring_clk`` comes in on the west edge, 845.6 um below the north edge. The placer puts the ring node near x = 3,100 um, beside the core registers and the FIFO control that its control bus and status snapshots connect to, and not in the west end. The ring clock's tree therefore runs about 2.9 mm east before it reaches its 730 registers, which takes 1.5 ns at ss in three ``clkbuf_16`` stages, and the tree builder then adds up to five levels including the ring's two clock gates. Its mean insertion, 3.40 ns at ss in the base (3.58 ns in release 1.0), costs nothing against the 40 ns period. Its port budgets count from its own mean, and its crossings to ``clk`` are bounded with the latency ignored. It is left as it is.
 
 A plain tree from the pin would not meet the 300 ps bound. From a root at 2,893 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
 
@@ -158,7 +159,7 @@ Crossings                       12 ns maximum delay, clock latency ignored
 Clock skew
 ~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the registers, so registers on port paths must arrive within 300 ps of that mean at every corner. The taps are balanced at ss, tt and ff to within 0.03 ns of the common arrival at ss, and the leaf trees below each tap add at most 0.15 ns of spread. Scan chains run across many taps, and the shift mode's hold between two chain neighbours under different taps meets that spread and the derate of the part of the tree they do not share. The hold repair runs with ``scan_en`` free, so these shift paths are repaired with the functional ones.
+Port budgets count from the mean clock arrival at the registers, so registers on port paths must arrive within 300 ps of that mean at every corner. The taps and the register groups are balanced at ss, to within 0.03 and 0.04 ns of the latest, and the other corners follow. The clock report bounds the spread at ss and ff. Scan chains run across many taps, and the shift mode's hold between two chain neighbours under different taps meets that spread and the derate of the part of the tree they do not share. The hold repair runs with ``scan_en`` free, so these shift paths are repaired with the functional ones.
 
 IR drop
 ~~~~~~~

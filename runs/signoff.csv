@@ -30,16 +30,16 @@ amf-reduced,bench_host_beats_per_kcycle,166
 amf-reduced,bench_host_read_beats_per_kcycle,166
 amf-reduced,bench_meas_beats_per_kcycle,168.6
 amf-reduced,bench_meas_read_beats_per_kcycle,168.8
-amf-reduced,cell_area_um2,957961
+amf-reduced,cell_area_um2,967230
 amf-reduced,core_area_um2,7.25189e+06
 amf-reduced,die_area_um2,7.38702e+06
 amf-reduced,excepted_endpoints,2542
 amf-reduced,exceptions,12
-amf-reduced,hold_slack_ns,0.084438
+amf-reduced,hold_slack_ns,0.07791
 amf-reduced,max_delays_ns,12
 amf-reduced,period_ns,12
-amf-reduced,power_mw,158.677
-amf-reduced,setup_slack_ns,0.061261
+amf-reduced,power_mw,165.487
+amf-reduced,setup_slack_ns,1.1149
 amf-reduced,synth_cells,44747
-amf-reduced,timed_endpoints,76955
-amf-reduced,wire_length_um,4.64876e+06
+amf-reduced,timed_endpoints,77207
+amf-reduced,wire_length_um,4.64123e+06
