@@ -14,11 +14,11 @@ proc mean_arrival {iterms} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Groups of register clock pins of clk, from the root down, each with the
-# cell that drives them, its depth below the clock pin and the groups above
-# it
-proc leaf_groups {} {
-  set groups {}
+# Cells of the clock tree of clk, from the root down: each driver with the
+# register clock pins that it drives itself, its depth below the clock pin,
+# the cells above it, and whether a macro's clock pin lies below it
+proc clock_nodes {} {
+  set nodes {}
   set nets [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0 {}]]
   while {[llength $nets]} {
     set nets [lassign $nets item]
@@ -26,13 +26,17 @@ proc leaf_groups {} {
     set driver ""
     set registers {}
     set below {}
+    set macro 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
         continue
       }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
+      if {[[$inst getMaster] isBlock]} {
+        set macro 1
+        continue
+      }
       if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
         lappend registers $iterm
         continue
@@ -41,23 +45,29 @@ proc leaf_groups {} {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend below [$output getNet] }
       }
     }
-    if {$driver ne "" && [llength $registers]} {
-      lappend groups [list $driver $registers $depth $above]
-      set above [concat $above [expr {[llength $groups] - 1}]]
+    set inner $above
+    if {$driver ne ""} {
+      lappend nodes [list $driver $registers $depth $above $macro]
+      set inner [concat $above [expr {[llength $nodes] - 1}]]
     }
-    foreach child $below { lappend nets [list $child [expr {$depth + 1}] $above] }
+    foreach child $below { lappend nets [list $child [expr {$depth + 1}] $inner] }
   }
-  return $groups
+  return $nodes
 }
 
 # Arrival of each group of registers: its driver's output plus the group's
-# offset behind it
+# offset behind it, or nothing for a cell that drives no registers itself
 proc group_times {groups} {
   global slow_corner
   lmap group $groups {
     lassign $group driver pin offset
-    expr {[clock_arrival [get_pins $pin] $slow_corner] + $offset}
+    if {$offset eq ""} { string cat } else { expr {[clock_arrival [get_pins $pin] $slow_corner] + $offset} }
   }
+}
+
+# Times of the groups alone
+proc known {times} {
+  lmap time $times {expr {$time eq "" ? [continue] : $time}}
 }
 
 # Put a delay cell ahead of a cell's clock input
@@ -107,36 +117,61 @@ proc nearest_master {delays wanted} {
 }
 
 # Delay each group of registers that comes early against the latest group,
-# with a delay cell ahead of the cell that drives it. The tree builder
-# balances gated trees of different depth only coarsely, and the routed wires
-# move the groups by up to 0.15 ns against the placement's estimate. A cell
+# with a delay cell ahead of the highest cell of the tree below which every
+# group is early: ahead of a clock gate or a buffer of the tree builder, or
+# ahead of the buffer that drives the group. The tree builder balances
+# gated trees of different depth only coarsely, and the routed wires move
+# the groups by up to 0.15 ns against the placement's estimate. A cell
 # delays the groups below it too, so it takes the least that any of them
-# misses. Each timing query after an edit times the clock network again, so
-# the cells of one depth are chosen together from a table of their delays,
-# the depths from the root down, and three more passes correct them by
-# their own delay. The weakest buffers are left out, because their delay
-# follows their load too closely for the table.
+# misses. Cells with a macro's clock pin below them, and the trunk, the taps
+# and their delay stages, get none. Each timing query after an edit times
+# the clock network again, so the cells of one depth are chosen together
+# from a table of their delays, the depths from the root down, and three
+# more passes correct them by their own delay. The delay cells are the clock
+# delay buffers and the clock buffers up to clkbuf_4, which take at most a
+# quarter of the energy of clkbuf_16 at an edge: a delay cell ahead of each
+# early leaf buffer, mostly clkbuf_16, took 5.1 of the 25.3 mW of the clock
+# network in the reduced revision.
 proc even_leaves {} {
   global slow_corner leaf_tolerance leaf_delay_cells pad_chain_cell leaf_buffers leaf_loads
   global leaf_edge_limit leaf_edge_corner
+  set nodes [clock_nodes]
   set groups {}
   set depths {}
   set below {}
-  foreach group [leaf_groups] {
-    lassign $group driver registers depth above
+  set blocked {}
+  set index 0
+  foreach node $nodes {
+    lassign $node driver registers depth above macro
     set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
     set pin [$driver getName]/[$output getName]
-    set index [llength $groups]
-    dict lappend depths $depth $index
-    dict lappend below $index $index
-    foreach upper $above { dict lappend below $upper $index }
-    lappend groups [list $driver $pin [expr {[mean_arrival $registers] - [clock_arrival [get_pins $pin] $slow_corner]}]]
+    if {[llength $registers]} {
+      dict lappend below $index $index
+      foreach upper $above { dict lappend below $upper $index }
+      set offset [expr {[mean_arrival $registers] - [clock_arrival [get_pins $pin] $slow_corner]}]
+    } else {
+      set offset ""
+    }
+    if {$macro} {
+      foreach upper [concat $above $index] { dict set blocked $upper 1 }
+    }
+    lappend groups [list $driver $pin $offset]
+    incr index
+  }
+  set index 0
+  foreach node $nodes {
+    lassign $node driver registers depth
+    if {![string match clk_* [$driver getName]] && [dict exists $below $index] && ![dict exists $blocked $index]} {
+      dict lappend depths $depth $index
+    }
+    incr index
   }
   set times [group_times $groups]
-  set target [tcl::mathfunc::max {*}$times]
-  set first [lsearch -exact [lmap time $times {expr {$time < $target - $leaf_tolerance}}] 1]
+  set target [tcl::mathfunc::max {*}[known $times]]
+  set first [lsearch -exact [lmap time $times {expr {$time ne "" && $time < $target - $leaf_tolerance}}] 1]
+  set count [llength [known $times]]
   if {$first < 0} {
-    puts [format "leaves: 0 of %d register groups delayed, all within %.3f ns of %.3f ns" [llength $groups] $leaf_tolerance $target]
+    puts [format "leaves: 0 of %d register groups delayed, all within %.3f ns of %.3f ns" $count $leaf_tolerance $target]
     return 0
   }
 
@@ -157,7 +192,8 @@ proc even_leaves {} {
   take_out $probe [lindex $groups $first 0]
   set cells {}
 
-  # Cells of each depth, sized from the table and then corrected
+  # Cells of each depth, sized from the table and then corrected; a cell
+  # that its groups no longer need is taken out
   foreach pass {0 1 2 3} {
     foreach depth [lsort -integer [dict keys $depths]] {
       set times [group_times $groups]
@@ -168,6 +204,11 @@ proc even_leaves {} {
           set cell [dict get $cells $index]
           set delay [expr {[clock_arrival [get_pins [$cell getName]/X] $slow_corner] - \
             [clock_arrival [get_pins [$cell getName]/A] $slow_corner]}]
+          if {$delay + $miss < $shortest / 2} {
+            take_out $cell [lindex $groups $index 0]
+            dict unset cells $index
+            continue
+          }
           $cell swapMaster [nearest_master $delays [expr {$delay + $miss}]]
           continue
         }
@@ -182,9 +223,15 @@ proc even_leaves {} {
       }
     }
   }
+  set upper 0
+  dict for {index cell} $cells {
+    if {[llength [dict get $below $index]] > 1 || [lindex $groups $index 2] eq ""} { incr upper }
+  }
+  puts [format "leaves: %d delay cells, %d of them ahead of a gate or a buffer above the leaf buffers" [dict size $cells] $upper]
 
   # Resize the buffer of the tree builder that drives each group still more
-  # than the tolerance off, since a delay cell adds no less than 0.3 ns:
+  # than the tolerance off, since a delay cell adds no less than its
+  # shortest delay:
   # larger where the group is late, smaller where it is early, but never
   # smaller than the tree builder's for more loads than the smaller size
   # may drive: leaf buffers of 24 registers cut to clkbuf_8 gave clock pins
@@ -198,6 +245,7 @@ proc even_leaves {} {
   set smaller {}
   for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] driver pin offset
+    if {$offset eq ""} continue
     set time [lindex $times $index]
     set size [lsearch -exact $sizes [$driver getMaster]]
     if {abs($time - $target) <= $leaf_tolerance || $size < 0 || [$driver isDoNotTouch]} continue
@@ -262,9 +310,14 @@ proc even_leaves {} {
     }
   }
   set times [group_times $groups]
+  set delayed {}
+  dict for {index cell} $cells {
+    foreach group [dict get $below $index] { dict set delayed $group 1 }
+  }
   puts [format "leaves: %d delay cells taken out again, %d buffers resized, %d of them given back their size" \
     $removed $resized $restored]
   puts [format "leaves: %d of %d register groups delayed to %.3f ns, all groups from %.3f to %.3f ns" \
-    [dict size $cells] [llength $groups] $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    [dict size $delayed] $count $target \
+    [tcl::mathfunc::min {*}[known $times]] [tcl::mathfunc::max {*}[known $times]]]
   return [dict size $cells]
 }

@@ -32,10 +32,11 @@ set clone_least 8
 
 # Register groups evened out on the extracted wires: their tolerance, the
 # delay cells, and the most loads that clkbuf_4, clkbuf_8 and clkbuf_16 may
-# drive where a leaf buffer is made smaller
+# drive where a leaf buffer is made smaller. The delay cells take at most
+# the energy of clkbuf_4 at an edge, a quarter of clkbuf_16's.
 set leaf_tolerance 0.040
 set leaf_loads {6 12 64}
-set leaf_delay_cells [lmap name {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s15_1
+set leaf_delay_cells [lmap name {clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s15_1
   clkdlybuf4s18_2 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s25_1 dlygate4sd1_1 dlygate4sd2_1
   clkdlybuf4s50_2 clkdlybuf4s50_1 dlygate4sd3_1} {string cat ${cell_lib}__ $name}]
 
