@@ -8,19 +8,19 @@ amf-base,bench_host_beats_per_kcycle,166
 amf-base,bench_host_read_beats_per_kcycle,166
 amf-base,bench_meas_beats_per_kcycle,168.6
 amf-base,bench_meas_read_beats_per_kcycle,168.8
-amf-base,cell_area_um2,939539
+amf-base,cell_area_um2,916922
 amf-base,core_area_um2,7.5638e+06
 amf-base,die_area_um2,7.70025e+06
 amf-base,excepted_endpoints,2542
 amf-base,exceptions,12
-amf-base,hold_slack_ns,0.085326
+amf-base,hold_slack_ns,0.007449
 amf-base,max_delays_ns,12
 amf-base,period_ns,12
-amf-base,power_mw,158.743
-amf-base,setup_slack_ns,0.211026
+amf-base,power_mw,159.664
+amf-base,setup_slack_ns,1.4937
 amf-base,synth_cells,44747
-amf-base,timed_endpoints,76955
-amf-base,wire_length_um,4.69219e+06
+amf-base,timed_endpoints,77213
+amf-base,wire_length_um,4.7014e+06
 amf-reduced,bench_acq_cycles_per_row,2
 amf-reduced,bench_acq_lost_words,0
 amf-reduced,bench_cycles,17178
@@ -30,16 +30,16 @@ amf-reduced,bench_host_beats_per_kcycle,166
 amf-reduced,bench_host_read_beats_per_kcycle,166
 amf-reduced,bench_meas_beats_per_kcycle,168.6
 amf-reduced,bench_meas_read_beats_per_kcycle,168.8
-amf-reduced,cell_area_um2,967230
+amf-reduced,cell_area_um2,942859
 amf-reduced,core_area_um2,7.25189e+06
 amf-reduced,die_area_um2,7.38702e+06
 amf-reduced,excepted_endpoints,2542
 amf-reduced,exceptions,12
-amf-reduced,hold_slack_ns,0.07791
+amf-reduced,hold_slack_ns,0.029227
 amf-reduced,max_delays_ns,12
 amf-reduced,period_ns,12
-amf-reduced,power_mw,165.487
-amf-reduced,setup_slack_ns,1.1149
+amf-reduced,power_mw,160.354
+amf-reduced,setup_slack_ns,1.12667
 amf-reduced,synth_cells,44747
 amf-reduced,timed_endpoints,77207
-amf-reduced,wire_length_um,4.64123e+06
+amf-reduced,wire_length_um,4.61843e+06
