@@ -247,3 +247,8 @@ Release 1.1 clock review
      - low
      - Updated with release 1.1's figures, each naming its run
      - README; doc/integration.rst
+   * - C9
+     - Found by ``signoff-7r``, not by the review: the plan expected the clock network's power to fall, but it rose from 17.7 to 25.3 mW in the reduced revision. The ECO put a delay cell ahead of each early leaf buffer, and its cell list put ``clkbuf_16`` first: 1,005 cells took 5.25 mW
+     - high
+     - A delay cell goes ahead of the highest gate or tree buffer below which every group is early, and is a clock delay buffer or a clock buffer up to ``clkbuf_4`` (commit 668af24): 165 and 332 cells, 0.5 and 0.9 mW. The clock network still takes 19.5 and 20.3 mW against release 1.0's 17.6 and 17.7 mW; three further changes that lowered it each broke the spread limit and were withdrawn. The power target stays missed (README)
+     - sign-off ``power`` in signoff-8 and signoff-8r; runs/power-1.rst (power-1 to power-4)

@@ -34,8 +34,8 @@ Outline and pins
 =========== ===================== ====================================== ==============================
 Revision    Outline (um)          Utilization                            Run
 =========== ===================== ====================================== ==============================
-Base        4,798.26 x 1,604.80   43.5%                                  flow's script, commit afc2010
-Reduced     4,798.26 x 1,539.52   45.8% (at most 48%)                    flow's script, commit afc2010
+Base        4,798.26 x 1,604.80   43.4%                                  flow's script, commit 668af24
+Reduced     4,798.26 x 1,539.52   45.5% (at most 48%)                    flow's script, commit 668af24
 =========== ===================== ====================================== ==============================
 
 Signal pins on the north and south edges are met2 shapes of 0.14 x 0.49 um, and those on the east and west edges are met3 shapes of 0.8 x 0.3 um, each at the die's edge. The supply pins are the ends of the block's straps, 1.6 x 2.0 um on met4 on the north edge and 2.0 x 3.2 um on met5 on the east and west edges. Positions below are the centres of the pins, along the edge from the west end (north and south) or as depth below the north edge (east and west). They hold for both revisions.
@@ -110,17 +110,17 @@ Clocks
 ============================================== ================ ================ ================
 Figure                                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ============================================== ================ ================ ================
-``clk`` mean insertion delay, base             4.09 ns          2.30 ns          1.55 ns
-``clk`` spread over all registers, base        0.26 ns          0.18 ns          0.14 ns
-``clk`` port registers from the mean, base     0.11 ns          0.07 ns          0.06 ns
-``clk`` mean insertion delay, reduced          4.21 ns          2.35 ns          1.59 ns
-``clk`` spread over all registers, reduced     0.28 ns          0.22 ns          0.16 ns
-``clk`` port registers from the mean, reduced  0.13 ns          0.09 ns          0.08 ns
+``clk`` mean insertion delay, base             4.10 ns          2.30 ns          1.55 ns
+``clk`` spread over all registers, base        0.27 ns          0.17 ns          0.14 ns
+``clk`` port registers from the mean, base     0.12 ns          0.08 ns          0.06 ns
+``clk`` mean insertion delay, reduced          4.21 ns          2.34 ns          1.58 ns
+``clk`` spread over all registers, reduced     0.27 ns          0.18 ns          0.13 ns
+``clk`` port registers from the mean, reduced  0.10 ns          0.07 ns          0.06 ns
 ``ring_clk`` mean insertion delay, base        3.40 ns          1.88 ns          1.24 ns
 ``ring_clk`` mean insertion delay, reduced     3.34 ns          1.84 ns          1.22 ns
 ============================================== ================ ================ ================
 
-The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of release 1.1 (commit afc2010; run ``signoff-7r`` judged the reduced revision). Release 1.0's tree took 7.67 ns at ss in the base and 7.35 ns in the reduced revision (runs/signoff-4.rst). The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). Itri-AMF plan, section Clock tree, derives the tree and its figures.
+The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of release 1.1 (commit 668af24; runs ``signoff-8`` and ``signoff-8r`` judged them). Release 1.0's tree took 7.67 ns at ss in the base and 7.35 ns in the reduced revision (runs/signoff-4.rst). The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). Itri-AMF plan, section Clock tree, derives the tree and its figures.
 
 The block's port budgets count from the mean clock arrival at its registers, not from its clock pin. Every register on a port path arrives within 300 ps of that mean at every corner. Balance the ``clk`` pin as a clock sink with its own insertion delay equal to the block's mean, so that the block's registers see each edge when the registers of the front end, the DDR controller and the consumers do. The same holds for ``ring_clk`` against the ring's neighbours. Because the insertion delay changes with the corner, balance it at every corner, and use the models' clock tree arcs of that corner. If you instead align the clock at the pin, every input loses the insertion delay from its hold margin, about 4 ns at ss.
 
@@ -178,15 +178,16 @@ The block has one supply pair, VDD and VSS (1.8 V nominal). Connect the chip's g
 =============================================== ========================================= ==============
 Figure                                          Value                                     Run
 =============================================== ========================================= ==============
-Static drop, VSS, base                          1.49% (26.8 mV) of 1.8 V                  ``signoff-6``
-Static drop, VDD, base                          0.69% (12.5 mV)                           ``signoff-6``
-Static drop, VSS, reduced                       1.52% (27.4 mV)                           ``signoff-7r``
-Static drop, VDD, reduced                       0.70% (12.6 mV)                           ``signoff-7r``
-Power on the workload at tt_025C_1v80, reduced  165.5 mW, 25.3 mW of it in the clock      ``signoff-7r``
-Of it in the eight macros                       101 mW                                    ``signoff-7r``
+Static drop, VSS, base                          1.48% (26.7 mV) of 1.8 V                  ``signoff-8``
+Static drop, VDD, base                          0.69% (12.5 mV)                           ``signoff-8``
+Static drop, VSS, reduced                       1.50% (26.9 mV)                           ``signoff-8r``
+Static drop, VDD, reduced                       0.70% (12.5 mV)                           ``signoff-8r``
+Power on the workload at tt_025C_1v80, base     159.7 mW, 19.5 mW of it in the clock      ``signoff-8``
+Power on the workload at tt_025C_1v80, reduced  160.4 mW, 20.3 mW of it in the clock      ``signoff-8r``
+Of it in the eight macros                       101 mW                                    ``signoff-8``
 =============================================== ========================================= ==============
 
-The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.8 mV (27.4 mV in the reduced revision).
+The specification allows 3% per rail (54 mV) with each macro taken at 8 mW over its own Liberty power, about 12.6 mW a macro. Both the drop and the power rest on that 8 mW and on the macros' typical-only view, and are estimates. The workload is the testbench run that offers a word on every lane every second cycle while all three readers keep requests pending. The drop of your grid up to the block's pins adds to the block's own, so keep your share to the 3% less the block's 26.7 mV (26.9 mV in the reduced revision).
 
 Test mode and scan
 ------------------
@@ -206,17 +207,17 @@ Port            Shift              Capture            Functional
 
 Hold both resets inactive while the chains shift, because with ``test_mode`` at 1 an asserted reset clears the flip-flops directly. ``scan_en`` is also the test enable of every clock gate, and every flip-flop shifts. Read a chain's last captured bit once ``scan_en`` is 1 again, before the first shift edge, because ``scan_out`` is 0 while ``scan_en`` is 0. The bit appears at ``scan_out`` at most 1.58 ns after ``scan_en`` rises at the block's pin (2.36 ns in the reduced revision), at ss. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
 
-Neither signed-off mode times ``scan_en``, because each holds it constant. ``make scan-enable-report`` times it on its own, on the routed layout with extracted parasitics at each corner, at the 40 ns shift clocks of ``amf_shift.sdc`` with ``scan_en`` free. It times every path from the pin to the scan multiplexer of each flip-flop and to the test enable of each clock gate, against the budget of the ``scan_*`` ports on ``clk`` (4.8 ns, and 0 ns at least), and against the same budget on ``ring_clk`` for chain 15 and the ring's two clock gates. It fails on a negative slack, and when ``scan_en`` does not reach every one of those pins. The figures below come from release 1.1 (commit afc2010).
+Neither signed-off mode times ``scan_en``, because each holds it constant. ``make scan-enable-report`` times it on its own, on the routed layout with extracted parasitics at each corner, at the 40 ns shift clocks of ``amf_shift.sdc`` with ``scan_en`` free. It times every path from the pin to the scan multiplexer of each flip-flop and to the test enable of each clock gate, against the budget of the ``scan_*`` ports on ``clk`` (4.8 ns, and 0 ns at least), and against the same budget on ``ring_clk`` for chain 15 and the ring's two clock gates. It fails on a negative slack, and when ``scan_en`` does not reach every one of those pins. The figures below come from release 1.1 (commit 668af24).
 
 ======================================= ============== ============== ==============
 Figure                                  ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ======================================= ============== ============== ==============
-Latest arrival from the pin, base       8.23 ns        4.67 ns        3.19 ns
-Worst setup slack, base                 25.04 ns       29.34 ns       31.12 ns
-Worst hold slack, base                  3.82 ns        2.18 ns        1.46 ns
+Latest arrival from the pin, base       8.23 ns        4.67 ns        3.18 ns
+Worst setup slack, base                 25.03 ns       29.34 ns       31.12 ns
+Worst hold slack, base                  3.85 ns        2.20 ns        1.47 ns
 Latest arrival from the pin, reduced    7.75 ns        4.42 ns        3.02 ns
-Worst setup slack, reduced              24.82 ns       29.23 ns       31.04 ns
-Worst hold slack, reduced               5.21 ns        2.88 ns        1.92 ns
+Worst setup slack, reduced              24.83 ns       29.24 ns       31.05 ns
+Worst hold slack, reduced               5.22 ns        2.89 ns        1.93 ns
 ======================================= ============== ============== ==============
 
 The worst setup slack lies at a clock gate at every corner, because a gate takes its clock above the leaf tree that it drives, well before the registers do. From these figures the tester must hold ``scan_en`` stable over the window below around every shift edge and the capture edge. The times are taken at the block's ``scan_en`` pin and count from the clock edge at the block's registers (their mean arrival), as the port budgets do, and they include the uncertainty and the derates.
@@ -224,13 +225,13 @@ The worst setup slack lies at a clock gate at every corner, because a gate takes
 ============ ========== ================================== ==================================
 Clock        Revision   Stable from, before the edge (ss)  Stable until, before the edge (ff)
 ============ ========== ================================== ==================================
-``clk``      base       10.16 ns                           1.46 ns
-``clk``      reduced    10.38 ns                           1.92 ns
+``clk``      base       10.17 ns                           1.47 ns
+``clk``      reduced    10.37 ns                           1.93 ns
 ``ring_clk`` base       9.56 ns                            2.17 ns
 ``ring_clk`` reduced    9.90 ns                            2.37 ns
 ============ ========== ================================== ==================================
 
-``scan_en`` therefore needs no hold time after an edge, and may change as early as 1.46 ns before a ``clk`` edge. For either revision, change it after the last shift edge and at least 10.38 ns before the capture edge, and after the capture edge and at least 10.38 ns before the first shift edge. If the tester drives both clocks in phase, the ``clk`` figures cover ``ring_clk`` as well. The report times the 40 ns shift period only, so a capture edge that comes sooner after the last shift edge must still leave those 10.38 ns. At the chip's own pins, the window moves by the delay from the chip's ``scan_en`` pin to the block's and by the chip's clock insertion delay to the block.
+``scan_en`` therefore needs no hold time after an edge, and may change as early as 1.47 ns before a ``clk`` edge. For either revision, change it after the last shift edge and at least 10.37 ns before the capture edge, and after the capture edge and at least 10.37 ns before the first shift edge. If the tester drives both clocks in phase, the ``clk`` figures cover ``ring_clk`` as well. The report times the 40 ns shift period only, so a capture edge that comes sooner after the last shift edge must still leave those 10.37 ns. At the chip's own pins, the window moves by the delay from the chip's ``scan_en`` pin to the block's and by the chip's clock insertion delay to the block.
 
 The reduced revision
 --------------------
@@ -243,13 +244,14 @@ To change revisions in the chip, swap the GDS, LEF, netlists, SPEF and models, a
 
 The reduced revision's die starts 65.28 um above the origin of its GDS, which is the design's origin. Its abstract counts from the die's lower left corner and gives the offset in its FOREIGN statement (``FOREIGN amf 0 -65.28``). If your tools do not apply a FOREIGN offset, place the GDS cell 65.28 um below the macro's origin.
 
-The reduced revision's whole sign-off run of release 1.1 is ``signoff-7r``, on the layouts of commit afc2010; the README gives its figures and verdict. Release 1.0's were ``signoff-4r`` and ``release-1r``.
+The reduced revision's whole sign-off run of release 1.1 is ``signoff-8r``, on the layouts of commit 668af24; the README gives its figures and verdict. Release 1.0's were ``signoff-4r`` and ``release-1r``.
 
 Known limits
 ------------
 
-* Release 1.1 (commit afc2010) is signed off with ``--record`` in the reduced revision (``signoff-7r``, SIGNOFF PASS); the base revision of that commit has had no whole run. Its release runs (``--release``) have not been run, so release 1.0 (commit 9ac50ba, runs ``release-1`` and ``release-1r``) is the released one. Both are described here; the figures are release 1.1's unless they name release 1.0.
-* The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and about 800 to 1,000 delay cells ahead of register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them. The flow's own equivalence check runs on the placed netlist, before the clock tree.
+* Release 1.1 (commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``, SIGNOFF PASS). No release run (``--release``) of it has finished, so release 1.0 (commit 9ac50ba, runs ``release-1`` and ``release-1r``) is the released one. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
+* The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
+* The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them. The flow's own equivalence check runs on the placed netlist, before the clock tree.
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
 * The timing models leave out ``scan_en``, which both modes hold constant. Its window stands under Test mode and scan, from a report of its own rather than from sign-off.
 * The functional models agree with the layout within 15 ps at the eleven ports that their check reads, and the shift models at the scan inputs and outputs of chains 0 and 15. Other ports are written by the same command from the same session but are not compared one by one.

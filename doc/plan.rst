@@ -118,22 +118,22 @@ Every tap was padded to the one over the skid gate's tree, so 145 delay cells we
 - Trunk. A ``clkbuf_16`` at ss with a 0.3 ns input edge takes 0.42 ns into 0.1 pF and 0.53 ns into 0.2 pF, and a ``clkinv_16`` 0.23 and 0.30 ns (the kit's ss Liberty). The inverter's input is five times heavier, 38 fF, which its parent drives in the same wire. With an inverter for each child and no repeater, the taps' inputs come at 2.2 to 2.4 ns at ss on the placement's estimate, against 3.7 ns in release 1.0.
 - Clock gates. A gate whose registers lie more than 400 um apart is cloned, with the same clock, enable and test enable, one clone at the centre of each group of its registers, down to groups of eight. The skid gate's 321 registers then hang on clones of two levels or less.
 - Delay stages. After the leaf trees are built, the tap with the latest registers is fed straight from its branch and loses its delay stage, and so on until the latest tap has none. Every other tap keeps a stage sized to that arrival, at the clock tree stage, after global routing and on the extracted wires.
-- Register groups. The tree builder balances gated trees of different depth only coarsely, and the routed wires move them against its estimate, so on the extracted wires each group of registers behind one cell that comes early against the latest group gets a delay cell ahead of that cell.
+- Register groups. The tree builder balances gated trees of different depth only coarsely, and the routed wires move them against its estimate, so on the extracted wires the groups of registers that come early against the latest group get a delay cell: ahead of the highest clock gate or tree buffer below which every group is early, or else ahead of the group's own buffer. The delay cells are clock delay buffers and clock buffers up to ``clkbuf_4``, which take at most a quarter of the energy of a ``clkbuf_16`` at an edge.
 
-On the layouts of commit afc2010 (run ``signoff-7r`` judged the reduced revision), the flow's clock report gives the figures below. The taps' inputs came at 2.2 to 2.4 ns at ss on the placement's estimate, five taps in the base and two in the reduced revision lost their delay stage, and the ECO delayed 823 and 1,005 register groups by one cell each, or a short chain.
+On the layouts of commit 668af24, the flow's clock report gives the figures below. The taps' inputs came at 2.2 to 2.4 ns at ss on the placement's estimate, five taps in the base and two in the reduced revision lost their delay stage, and the ECO evened out 870 of 1,330 register groups in the base with 165 delay cells, 109 of them ahead of a gate or a tree buffer, and 1,066 of 1,422 groups in the reduced revision with 332 cells, 164 of them higher up.
 
 ============================================  ==============  ==============  ==============  =================================================================================
 Figure, clock report on extracted wires       ss              tt              ff              Limit for release 1.1
 ============================================  ==============  ==============  ==============  =================================================================================
-Mean insertion, base / reduced                4.09 / 4.21 ns  2.30 / 2.35 ns  1.55 / 1.59 ns  At most 4.5 ns at ss
-Spread over all registers, base / reduced     0.26 / 0.28 ns  0.18 / 0.22 ns  0.14 / 0.16 ns  0.30 ns at ss, and at ff no more than release 1.0 (0.16 ns base, 0.19 ns reduced)
-Port registers from the mean, base / reduced  0.11 / 0.13 ns  0.07 / 0.09 ns  0.06 / 0.08 ns  0.30 ns at every corner
+Mean insertion, base / reduced                4.10 / 4.21 ns  2.30 / 2.34 ns  1.55 / 1.58 ns  At most 4.5 ns at ss
+Spread over all registers, base / reduced     0.27 / 0.27 ns  0.17 / 0.18 ns  0.14 / 0.13 ns  0.30 ns at ss, and at ff no more than release 1.0 (0.16 ns base, 0.19 ns reduced)
+Port registers from the mean, base / reduced  0.12 / 0.10 ns  0.08 / 0.07 ns  0.06 / 0.06 ns  0.30 ns at every corner
 ``ring_clk`` mean insertion, base / reduced   3.40 / 3.34 ns  1.88 / 1.84 ns  1.24 / 1.22 ns  None
 ============================================  ==============  ==============  ==============  =================================================================================
 
 Setup and hold gain from the shorter tree. The 5% derate on each side applies to the part of the tree that two registers do not share, which runs from the centre down for registers under different halves of the core. That part was about 7.2 ns at ss and 2.4 ns at ff in release 1.0, and cost 0.72 ns of setup and 0.24 ns of hold there. In release 1.1 it is about 4 ns at ss and 1.5 ns at ff, which costs 0.4 ns and 0.15 ns. The reduced revision's worst setup path in release 1.0 ran from ``disp_tready`` into the skid gate, whose clock arrived 3.4 ns ahead of the mean. The input's budget counts from the mean, so the gate lost those 3.4 ns. After cloning, the gate's clock comes about 1 ns ahead of the mean. Hold is repaired at ss, tt and ff with ``scan_en`` free after the taps are evened out, again after global routing, and in the ECO after its own tuning.
 
-The clock network's power at tt was expected to fall with the delay stages and deep gated trees that the new tree leaves out, but it rose from 17.7 to 25.3 mW in the reduced revision (run ``signoff-7r``). The evening out of register groups added about 1,000 delay cells that switch every cycle, the clones add 126 latches, and the inverters of the trunk load their parents five times more than buffers do. The flow's clock report gives the figures of the table above on every layout, and fails if the mean at ss exceeds 4.5 ns, the spread exceeds 0.30 ns at ss or the release 1.0 figure at ff, or a port register of either clock lies more than 0.30 ns from its clock's mean.
+The clock network's power at tt was expected to fall with the delay stages and deep gated trees that the new tree leaves out, but it rose from 17.7 to 25.3 mW in the reduced revision of commit afc2010 (run ``signoff-7r``), whose ECO put a delay cell, mostly a ``clkbuf_16``, ahead of each of 1,005 early leaf buffers. With the delay cells higher in the tree and of less energy (commit 668af24), the clock network takes 19.53 mW in the base and 20.28 mW in the reduced revision (runs ``signoff-8`` and ``signoff-8r``, runs/signoff-8.rst). That is still more than release 1.0's 17.6 and 17.7 mW: the clones split the gated register groups into more, smaller trees (183 more leaf buffers in the base), the clones' gates switch at the full clock rate at their clock inputs, the inverters of the trunk load their parents five times more than buffers do, and the delay cells add 0.5 to 0.9 mW. Two further changes, smaller leaf buffers and clock buffers in place of plain ones behind the gates, each saved under 0.5 mW and broke the spread limit, and were withdrawn (runs ``power-2`` and ``power-3``). A fourth, clones only over 600 um and a tree builder's slew aim of 0.20 ns, brought the reduced revision to 17.5 mW but its register groups to a spread of 0.44 ns at ss (run ``power-4``). The even and short tree is therefore bought with about 2 to 3 mW of clock power, and the power target stays missed. The flow's clock report gives the figures of the table above on every layout, and fails if the mean at ss exceeds 4.5 ns, the spread exceeds 0.30 ns at ss or the release 1.0 figure at ff, or a port register of either clock lies more than 0.30 ns from its clock's mean.
 
 ``ring_clk`` comes in on the west edge, 845.6 um below the north edge. The placer puts the ring node near x = 3,100 um, beside the core registers and the FIFO control that its control bus and status snapshots connect to, and not in the west end. The ring clock's tree therefore runs about 2.9 mm east before it reaches its 730 registers, which takes 1.5 ns at ss in three ``clkbuf_16`` stages, and the tree builder then adds up to five levels including the ring's two clock gates. Its mean insertion, 3.40 ns at ss in the base (3.58 ns in release 1.0), costs nothing against the 40 ns period. Its port budgets count from its own mean, and its crossings to ``clk`` are bounded with the latency ignored. It is left as it is.
 
