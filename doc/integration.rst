@@ -249,7 +249,7 @@ The reduced revision's whole sign-off run of release 1.1 is ``signoff-8r``, on t
 Known limits
 ------------
 
-* Release 1.1 (commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``, SIGNOFF PASS). No release run (``--release``) of it has finished, so release 1.0 (commit 9ac50ba, runs ``release-1`` and ``release-1r``) is the released one. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
+* Release 1.1 (commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``, SIGNOFF PASS). The base revision's release run ``release-2`` passed on the same layouts; the reduced revision has had no release run, so for it release 1.0 (commit 9ac50ba, run ``release-1r``) stays the released one. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
 * The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
 * The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them. The flow's own equivalence check runs on the placed netlist, before the clock tree.
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.

@@ -10,10 +10,10 @@ Step                    Commit    Revision   Outcome                            
                                              step stopped: ``--record`` and ``--release`` may not share a run
 signoff-8               668af24   base       ``signoff run --record``, 14 cores: SIGNOFF PASS amf-base         4,002 s
 signoff-8r              668af24   reduced    ``signoff run --record``, 14 cores: SIGNOFF PASS amf-reduced      3,825 s
-release-2               0526808   base       ``signoff run --release``, same layouts (see below)
+release-2               0526808   base       ``signoff run --release``, 14 cores: SIGNOFF PASS amf-base        3,596 s
 ======================  ========  =========  ================================================================  =========
 
-``make signoff SIGNOFF_FLAGS="--record --release"`` built both layouts side by side (base with 8 threads on cores 0-7, reduced with 4 on 8-11), ran the project's own checks and wrote the views, all of which passed, and then the sign-off command refused the two flags together (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``). The two record runs were then run as separate commands in the same clone on the layouts that it had built. Commit 0526808 adds their figures to runs/signoff.csv and changes nothing that the layouts are built from; the clone was moved to it for the release run. The final DEFs of the clone equal, byte for byte, those that run ``power-1`` built in the working checkout from the same flow files.
+``make signoff SIGNOFF_FLAGS="--record --release"`` built both layouts side by side (base with 8 threads on cores 0-7, reduced with 4 on 8-11), ran the project's own checks and wrote the views, all of which passed, and then the sign-off command refused the two flags together (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``). The two record runs were then run as separate commands in the same clone on the layouts that it had built. Commit 0526808 adds their figures to runs/signoff.csv and changes nothing that the layouts are built from; the clone was moved to it for the release run of the base revision, ``release-2``, which passed with its record check (24 of 24 figures equal to the record). The reduced revision's release run was not made: it would have ended after the time left for this work. The final DEFs of the clone equal, byte for byte, those that run ``power-1`` built in the working checkout from the same flow files.
 
 The project's own checks in the clone: floorplan and scan pass; pins of the reduced revision against the base, 1,305 kept and 660 south pins, 0 differences; scan shift 16 of 16 chains and four-state reset 26 of 26 on each revision's final netlist; the timing models, 44 figures in the functional and 16 in the shift mode at each corner, 0 beyond 15 ps; the ``scan_en`` report passes at every corner in both revisions.
 
@@ -299,6 +299,44 @@ Hold, mode shift, ff_n40C_1v95
      - +0.031
      - clock skew (+0.22 ns)
 
+
+release-2 (base, release bars)
+------------------------------
+
+::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  antenna      1 of 1 items passed, 222 s
+    PASS  placement    4 of 4 items passed, 413 s
+    PASS  rtl          6 of 6 items passed, 431 s
+    PASS  bench        16 of 16 items passed, 489 s
+    PASS  crossings    8 of 8 items passed, 589 s
+    PASS  coverage     3 of 3 items passed, 633 s
+    PASS  parasitics   3 of 3 items passed, 748 s
+    PASS  electrical   19 of 19 items passed, 749 s
+    PASS  slack        42 of 42 items passed, 752 s
+    PASS  corners      12 of 12 items passed, 756 s
+    PASS  grid         7 of 7 items passed, 854 s
+    PASS  power        4 of 4 items passed, 937 s
+    PASS  macros       7 of 7 items passed, 966 s
+    PASS  gatesim      24 of 24 items passed, 1038 s
+    PASS  routing      6 of 6 items passed, 1048 s
+    PASS  mutants      2 of 2 items passed, 1124 s
+    PASS  exceptions   3 of 3 items passed, 1187 s
+    PASS  clocks       16 of 16 items passed, 1187 s
+    PASS  constrained  19 of 19 items passed, 1188 s
+    PASS  sdc          23 of 23 items passed, 1189 s
+    PASS  ir           2 of 2 items passed, 1207 s
+    PASS  lvs          10 of 10 items passed, 1522 s
+    PASS  drc          3 of 3 items passed, 3585 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS amf-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure equals signoff-8's.
 
 GDS
 ---
