@@ -125,6 +125,30 @@ equiv: $(BUILD)/global.odb
 	cp -r $(BUILD)/stages $(EQUIV)/in/stages
 	$(call EQUIVALENCE_JOB,$$(realpath $(EQUIV)))
 
+# Equivalence of each revision's final netlist with the RTL, register by
+# register, each cloned clock gate taken as a copy of its original; and a final
+# netlist with one clone on another gate's enable, which the check must refuse
+.PHONY: equiv-final equiv-final-base equiv-final-reduced equiv-final-bad
+equiv-final: equiv-final-base equiv-final-reduced
+equiv-final-base equiv-final-reduced: equiv-final-%: $(BUILD)/%/final.odb
+	rm -rf $(BUILD)/$*/equivalence && mkdir -p $(BUILD)/$*/equivalence/in
+	CHECKPOINT=$< NETLIST=$(BUILD)/$*/equivalence/in/netlist.v $(LAYOUT) flow/netlist.tcl 2>&1 \
+	  | tee $(BUILD)/$*/logs/equivalence_netlist.log
+	$(call REFERENCE,$(BUILD)/$*/equivalence/in/reference.v,$(SEG_ENTRIES),$(RTL)) 2>&1 \
+	  | tee $(BUILD)/$*/logs/equivalence_reference.log
+	cp -r $(BUILD)/stages $(BUILD)/$*/equivalence/in/stages
+	$(call EQUIVALENCE_JOB,$$(realpath $(BUILD)/$*/equivalence),$(FINAL_CLAIM))
+equiv-final-bad: $(BUILD)/base/final.odb
+	rm -rf $(BUILD)/base/equivalence-bad && mkdir -p $(BUILD)/base/equivalence-bad/in
+	CHECKPOINT=$< DAMAGED=$(BUILD)/base/swapped_enable.odb $(LAYOUT) tests/cases/swap_gate_enable.tcl 2>&1 \
+	  | tee $(BUILD)/base/logs/swap_gate_enable.log
+	CHECKPOINT=$(BUILD)/base/swapped_enable.odb NETLIST=$(BUILD)/base/equivalence-bad/in/netlist.v \
+	  $(LAYOUT) flow/netlist.tcl 2>&1 | tee $(BUILD)/base/logs/equivalence_bad_netlist.log
+	$(call REFERENCE,$(BUILD)/base/equivalence-bad/in/reference.v,$(SEG_ENTRIES),$(RTL)) 2>&1 \
+	  | tee $(BUILD)/base/logs/equivalence_bad_reference.log
+	cp -r $(BUILD)/stages $(BUILD)/base/equivalence-bad/in/stages
+	$(call EQUIVALENCE_REFUSED,$$(realpath $(BUILD)/base/equivalence-bad),$(FINAL_CLAIM))
+
 # Murphi models of the DDR ordering rules, outside CI
 model:
 	models/run.sh

@@ -1,7 +1,10 @@
-# Netlist of global placement for the equivalence check
+# Netlist for the equivalence check: of global placement, or of the
+# checkpoint in CHECKPOINT, written to NETLIST
 
 source flow/settings.tcl
-read_db $checkpoint(global)
+set source_db [expr {[info exists env(CHECKPOINT)] ? $env(CHECKPOINT) : $checkpoint(global)}]
+set target [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "$build/equivalence/in/netlist.v"}]
+read_db $source_db
 set block [ord::get_db_block]
 
 # Take the scan outputs off, as the reference leaves them out
@@ -10,4 +13,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells [list $tap_master] $build/equivalence/in/netlist.v
+write_verilog -remove_cells [list $tap_master] $target
