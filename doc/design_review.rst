@@ -215,8 +215,8 @@ Release 1.1 clock review
    * - C2
      - A cloned gate is a latch that the synthesized netlist lacks, and the equivalence check of the flow runs before the clock tree
      - high
-     - A clone takes the original's ``CLK``, ``GATE`` and ``SCE`` nets, the original stays, and clones are named ``<gate>_clone_<n>``. Sign-off's equivalence check proves the final netlists equal to synthesis with the clones. The flow's own equivalence job leaves the clones without a partner and ends undecided, so it stays on the netlist before the clock tree (README, known weaknesses)
-     - sign-off ``equiv`` in signoff-5, signoff-6 and signoff-7r
+     - A clone takes the original's ``CLK``, ``GATE`` and ``SCE`` nets, the original stays, and clones are named ``<gate>_clone_<n>``. Sign-off's equivalence check proves the final netlists equal to synthesis with the clones. The flow's own equivalence job with free registers leaves the clones without a partner and ends undecided, so it stays on the netlist before the clock tree; the final netlists are compared with the RTL register by register, each clone taken as a copy of its original (``make equiv-final``), and a clone moved to another gate's enable is refused (``make equiv-final-bad``)
+     - sign-off ``equiv`` in signoff-5, signoff-6, signoff-7r, signoff-8 and signoff-8r; ``make equiv-final`` and ``equiv-final-bad`` on the layouts of commit 668af24
    * - C3
      - The regions' centres fall on the macro strip: level 3 to 5 branch points lie on macros 0, 1, 3, 4, 5 and 6, so the branch pairs are moved 50 to 180 um, and the matched lengths no longer match
      - medium

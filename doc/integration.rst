@@ -251,7 +251,7 @@ Known limits
 
 * Release 1.1 (commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``, SIGNOFF PASS). The base revision's release run ``release-2`` passed on the same layouts; the reduced revision has had no release run, so for it release 1.0 (commit 9ac50ba, run ``release-1r``) stays the released one. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
 * The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
-* The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them. The flow's own equivalence check runs on the placed netlist, before the clock tree.
+* The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of commit 668af24 pass; a clone moved to another enable is refused).
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
 * The timing models leave out ``scan_en``, which both modes hold constant. Its window stands under Test mode and scan, from a report of its own rather than from sign-off.
 * The functional models agree with the layout within 15 ps at the eleven ports that their check reads, and the shift models at the scan inputs and outputs of chains 0 and 15. Other ports are written by the same command from the same session but are not compared one by one.

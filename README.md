@@ -63,6 +63,7 @@ which runs sign-off's checks of the RTL and the bench, the flow through global p
 | `make check-pins` | Pin comparison of the reduced revision against the base |
 | `make scan-sim`, `make xprop` | Scan shift through every chain, with both clocks at their own rates, and the four-state reset simulation on the base's final netlist; `-reduced` targets do the same on the reduced revision's |
 | `make views` | The hand-off views of both revisions (GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, scan description, timing of `scan_en`) and the pin report, each checked (doc/integration.rst) |
+| `make equiv-final` | The final netlist of each revision against the RTL, register by register, with each cloned clock gate taken as a copy of its original; `make equiv-final-bad` moves one clone to another gate's enable, which the check must refuse |
 | `make clocks-slow`, `make clocks-bad` | The clock report on a tree behind a slow root and on a trunk with a late tap, which it must refuse |
 | `make views-check-bad`, `make scan-enable-report-bad`, `make pin-report-bad` | The views' checks on damaged inputs, which they must refuse |
 | `make pictures` | Layout, density and clock tree pictures of both revisions into doc/images |
@@ -84,7 +85,7 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 
 The figures in this README come from the layouts of commit 668af24 (runs `signoff-8`, `signoff-8r` and the flow's clock report) and, for release 1.0, of commit 9ac50ba.
 
-Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and release 1.0 (`signoff-4`, `signoff-4r`, `release-1`, `release-1r`). For release 1.1: the clock plan and its review (doc/plan.rst, doc/design_review.rst), the new clock tree with its clock report limits and their bad case, shift-mode timing models, the `scan_en` report, the repeatable GDS, the whole runs with `--record` of both revisions on the layouts of one commit (`signoff-8`, `signoff-8r`, SIGNOFF PASS, 28 checks each), and the base revision's release run (`release-2`, SIGNOFF PASS, 29 checks). signoff/pending is empty, and the lock's testbench list is unchanged.
+Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and release 1.0 (`signoff-4`, `signoff-4r`, `release-1`, `release-1r`). For release 1.1: the clock plan and its review (doc/plan.rst, doc/design_review.rst), the new clock tree with its clock report limits and their bad case, shift-mode timing models, the `scan_en` report, the repeatable GDS, the flow's own equivalence check of both final netlists against the RTL (`make equiv-final`, with its bad case), the whole runs with `--record` of both revisions on the layouts of one commit (`signoff-8`, `signoff-8r`, SIGNOFF PASS, 28 checks each), and the base revision's release run (`release-2`, SIGNOFF PASS, 29 checks). signoff/pending is empty, and the lock's testbench list is unchanged.
 
 Open:
 
@@ -98,7 +99,6 @@ The weaknesses below are known.
 - Mutant survivor 102 (`amf_seg_reader`: the `meas` reader's PRE_CUT register loaded while no entry is pending) changes the register only while the reader is idle, and the register is reloaded before any window is sent. No bench check reaches it. The mutant check's proof of that timed out, so it stands as a survivor, not as a proved equivalent.
 - Mutant survivor 9 (`amf_ring_slot`: the slot calculator's busy flag stuck at 1) changes no output of the block, because every start restarts the calculator and the reader takes its slot only at the first done after a start (review finding F5). No run of the top-level bench can catch it. The unit bench `amf_seg` does, but it does not count for the mutant check, which counts 9 as equivalent when its proof finishes within its time and as a survivor when it does not.
 - The display restart run (`display_restart`) is an extra bench of sign-off, since the bench holds the maximum of twelve runs: it counts for coverage and mutants, not for the bench check or at a release.
-- The flow's own equivalence check ends undecided on a netlist with cloned clock gates, which it sees as registers without a partner. It therefore runs on the placed netlist, before the clock tree, and only sign-off's equivalence check covers the final netlists.
 - The ECO evens out 870 and 1,066 register groups with 165 and 332 delay cells of at least 0.28 ns each at ss, so groups that miss by less than half of that stay where they are; the spread at ss is 0.269 and 0.268 ns against the limit of 0.30 ns. Sign-off's own clock spread figure reads 0.260 and 0.320 ns on the same layouts; the difference from the clock report was not analysed.
 - The `ring_clk` tree runs 2.9 mm from the west pin to the ring node, which the placer puts near x = 3,100 um instead of the planned west end; its 3.40 ns at ss was explained, not shortened (doc/plan.rst, section Clock tree).
 - The Murphi models leave out the decimator, a second table entry, the 4 KB page limit, overflow, resets and compaction (doc/ordering_model.rst).
