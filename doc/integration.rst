@@ -244,12 +244,12 @@ To change revisions in the chip, swap the GDS, LEF, netlists, SPEF and models, a
 
 The reduced revision's die starts 65.28 um above the origin of its GDS, which is the design's origin. Its abstract counts from the die's lower left corner and gives the offset in its FOREIGN statement (``FOREIGN amf 0 -65.28``). If your tools do not apply a FOREIGN offset, place the GDS cell 65.28 um below the macro's origin.
 
-The reduced revision's whole sign-off run of release 1.1 is ``signoff-8r``, on the layouts of commit 668af24; the README gives its figures and verdict. Release 1.0's were ``signoff-4r`` and ``release-1r``.
+The reduced revision's whole sign-off run of release 1.1 is ``signoff-8r``, on the layouts of commit 668af24, and its release run ``release-3r``; the README gives its figures and verdict. Release 1.0's were ``signoff-4r`` and ``release-1r``.
 
 Known limits
 ------------
 
-* Release 1.1 (commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``, SIGNOFF PASS). The base revision's release run ``release-2`` passed on the same layouts; the reduced revision has had no release run, so for it release 1.0 (commit 9ac50ba, run ``release-1r``) stays the released one. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
+* Release 1.1 (layouts of commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``) and released in both (``release-2`` and ``release-3`` for the base, ``release-3r`` for the reduced revision), each printing SIGNOFF PASS. Release 1.0 (commit 9ac50ba) stays buildable. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
 * The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
 * The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of commit 668af24 pass; a clone moved to another enable is refused).
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.

@@ -1,5 +1,5 @@
-signoff-8 and signoff-8r: release 1.1 signed off
-=================================================
+signoff-8 and signoff-8r: release 1.1 signed off and released
+==============================================================
 
 Both revisions of commit 668af24 (the clock tree of release 1.1 with the ECO's delay cells of run ``power-1``, runs/power-1.rst), judged by sign-off in a clean clone: ``git clone`` of the repository, commit 668af24 checked out, ``build/`` linked to a folder outside the checkout, and every command run with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set.
 
@@ -11,9 +11,15 @@ Step                    Commit    Revision   Outcome                            
 signoff-8               668af24   base       ``signoff run --record``, 14 cores: SIGNOFF PASS amf-base         4,002 s
 signoff-8r              668af24   reduced    ``signoff run --record``, 14 cores: SIGNOFF PASS amf-reduced      3,825 s
 release-2               0526808   base       ``signoff run --release``, 14 cores: SIGNOFF PASS amf-base        3,596 s
+``make signoff``        c2f0512   both       ``SIGNOFF_FLAGS=--release``: layouts, own checks, views, then     10,237 s
+                                             release-3 and release-3r, in one command
+release-3               c2f0512   base       ``signoff run --release``, 8 jobs: SIGNOFF PASS amf-base          4,424 s
+release-3r              c2f0512   reduced    ``signoff run --release``, 8 jobs: SIGNOFF PASS amf-reduced       4,150 s
 ======================  ========  =========  ================================================================  =========
 
-``make signoff SIGNOFF_FLAGS="--record --release"`` built both layouts side by side (base with 8 threads on cores 0-7, reduced with 4 on 8-11), ran the project's own checks and wrote the views, all of which passed, and then the sign-off command refused the two flags together (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``). The two record runs were then run as separate commands in the same clone on the layouts that it had built. Commit 0526808 adds their figures to runs/signoff.csv and changes nothing that the layouts are built from; the clone was moved to it for the release run of the base revision, ``release-2``, which passed with its record check (24 of 24 figures equal to the record). The reduced revision's release run was not made: it would have ended after the time left for this work. The final DEFs of the clone equal, byte for byte, those that run ``power-1`` built in the working checkout from the same flow files.
+``make signoff SIGNOFF_FLAGS="--record --release"`` built both layouts side by side (base with 8 threads on cores 0-7, reduced with 4 on 8-11), ran the project's own checks and wrote the views, all of which passed, and then the sign-off command refused the two flags together (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``). The two record runs were then run as separate commands in the same clone on the layouts that it had built. Commit 0526808 adds their figures to runs/signoff.csv and changes nothing that the layouts are built from; the clone was moved to it for the release run of the base revision, ``release-2``, which passed with its record check (24 of 24 figures equal to the record). The reduced revision's release run was not made in that clone; it comes from the second clone below. The final DEFs of the clone equal, byte for byte, those that run ``power-1`` built in the working checkout from the same flow files.
+
+The release runs of both revisions then came from ``make signoff SIGNOFF_FLAGS=--release`` in one command, in a second clean clone, of commit c2f0512, which adds only records and notes to 668af24 and changes nothing that the layouts are built from. With the same empty HOME and the same four variables, it built both layouts side by side in 12 minutes, ran the own checks and wrote the views (27 minutes in all), and ran the sign-off command on each revision in turn at the Makefile's 8 jobs: ``release-3`` (base) and ``release-3r`` (reduced) each printed SIGNOFF PASS with 29 checks and 24 of 24 figures equal to the record in runs/signoff.csv. The whole command took 171 minutes on this 15-core machine and exited 0. Its final DEFs equal those of the first clone byte for byte, and its GDS files have the SHA-256 of each revision below, so the GDS repeats across clean builds. Its own checks gave the same results as the first clone's.
 
 The project's own checks in the clone: floorplan and scan pass; pins of the reduced revision against the base, 1,305 kept and 660 south pins, 0 differences; scan shift 16 of 16 chains and four-state reset 26 of 26 on each revision's final netlist; the timing models, 44 figures in the functional and 16 in the shift mode at each corner, 0 beyond 15 ps; the ``scan_en`` report passes at every corner in both revisions.
 
@@ -36,7 +42,7 @@ Utilization (sign-off)                      43.7%      43.4%      45.7%        4
 DRC markers                                 0          0          0            0
 ==========================================  =========  =========  ===========  ===========
 
-Release 1.0's figures are those of ``signoff-4`` and ``signoff-4r`` (runs/signoff-4.rst). The port registers' row is sign-off's worst over both modes at ss. Sign-off's clock spread is its ``clock_skew_ns``; it reads more than the flow's clock report over all registers (0.269 and 0.268 ns at ss on these layouts, 0.371 and 0.471 ns on release 1.0's), and the difference between the two was not analysed. Release 1.1's spread target is judged by the clock report, as its plan says.
+Release 1.0's figures are those of ``signoff-4`` and ``signoff-4r`` (runs/signoff-4.rst). The port registers' row is sign-off's worst over both modes at ss. Sign-off's clock spread is its ``clock_skew_ns``; it differs from the flow's clock report over all registers (0.269 and 0.268 ns at ss on these layouts, 0.371 and 0.471 ns on release 1.0's), and the difference between the two was not analysed. Release 1.1's spread target is judged by the clock report, as its plan says.
 
 Every timing target holds in both revisions: setup at ss improves by 1.28 and 1.07 ns, hold stays positive at every corner and mode (+0.007 ns in the base, set by the AXI read inputs' port budget as before; +0.029 ns in the reduced revision, set by skew between return buffer registers), and the port registers lie within 0.11 ns of the mean. Both power targets are missed: the clock network takes 1.93 and 2.60 mW more than in release 1.0, and the total 0.92 and 1.67 mW more. runs/power-1.rst gives where the clock power goes and the four changes tried against it.
 
@@ -338,10 +344,85 @@ release-2 (base, release bars)
 
 Every figure equals signoff-8's.
 
+release-3 and release-3r (release bars, ``make signoff``)
+---------------------------------------------------------
+
+The base revision, from ``make signoff SIGNOFF_FLAGS=--release`` in the clean clone of commit c2f0512 (8 jobs):
+
+::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 456 s
+    PASS  bench        16 of 16 items passed, 521 s
+    PASS  rtl          6 of 6 items passed, 1006 s
+    PASS  crossings    8 of 8 items passed, 1016 s
+    PASS  antenna      1 of 1 items passed, 1104 s
+    PASS  coverage     3 of 3 items passed, 1112 s
+    PASS  placement    4 of 4 items passed, 1300 s
+    PASS  parasitics   3 of 3 items passed, 1620 s
+    PASS  electrical   19 of 19 items passed, 1621 s
+    PASS  slack        42 of 42 items passed, 1626 s
+    PASS  corners      12 of 12 items passed, 1633 s
+    PASS  lvs          10 of 10 items passed, 2094 s
+    PASS  grid         7 of 7 items passed, 2178 s
+    PASS  power        4 of 4 items passed, 2295 s
+    PASS  macros       7 of 7 items passed, 2304 s
+    PASS  gatesim      24 of 24 items passed, 2390 s
+    PASS  routing      6 of 6 items passed, 2416 s
+    PASS  exceptions   3 of 3 items passed, 2624 s
+    PASS  clocks       16 of 16 items passed, 2625 s
+    PASS  constrained  19 of 19 items passed, 2626 s
+    PASS  sdc          23 of 23 items passed, 2628 s
+    PASS  ir           2 of 2 items passed, 2675 s
+    PASS  mutants      2 of 2 items passed, 2687 s
+    PASS  drc          3 of 3 items passed, 4424 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS amf-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The reduced revision, from the same command:
+
+::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 520 s
+    PASS  crossings    8 of 8 items passed, 554 s
+    PASS  bench        16 of 16 items passed, 623 s
+    PASS  antenna      1 of 1 items passed, 645 s
+    PASS  rtl          6 of 6 items passed, 1106 s
+    PASS  placement    4 of 4 items passed, 1423 s
+    PASS  coverage     3 of 3 items passed, 1480 s
+    PASS  grid         7 of 7 items passed, 1510 s
+    PASS  parasitics   3 of 3 items passed, 1617 s
+    PASS  electrical   19 of 19 items passed, 1617 s
+    PASS  slack        42 of 42 items passed, 1620 s
+    PASS  corners      12 of 12 items passed, 1626 s
+    PASS  macros       7 of 7 items passed, 1932 s
+    PASS  lvs          10 of 10 items passed, 1989 s
+    PASS  power        4 of 4 items passed, 2215 s
+    PASS  routing      6 of 6 items passed, 2230 s
+    PASS  gatesim      24 of 24 items passed, 2248 s
+    PASS  exceptions   3 of 3 items passed, 2394 s
+    PASS  clocks       16 of 16 items passed, 2394 s
+    PASS  constrained  19 of 19 items passed, 2394 s
+    PASS  sdc          23 of 23 items passed, 2397 s
+    PASS  mutants      2 of 2 items passed, 2490 s
+    PASS  ir           2 of 2 items passed, 2493 s
+    PASS  drc          3 of 3 items passed, 4150 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS amf-reduced: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Of the 110 figures in each run's report, all but the RTL simulation's run time equal those of ``signoff-8`` and ``signoff-8r``.
+
 GDS
 ---
 
-The GDS of each revision of commit 668af24, as ``make views`` copies it (``amf_<revision>.gds.txt``), from the clean clone:
+The GDS of each revision of commit 668af24, as ``make views`` copies it (``amf_<revision>.gds.txt``), from the clean clone; the clean clone of commit c2f0512 wrote the same two files:
 
 ========  ====================================================================  ===========
 Revision  SHA-256                                                               Bytes

@@ -8,7 +8,7 @@ The picture shows the base revision of release 1.1 (layouts of commit 668af24, d
 
 ## Status
 
-Release 1.1 rebuilds the clock tree of both revisions from the frozen RTL (commit 3dde27c) and the same synthesized netlist. Its layouts are those of commit 668af24, built from a clean clone of that commit. On them the whole runs `signoff-8` (base) and `signoff-8r` (reduced) with `--record` printed SIGNOFF PASS amf-base and SIGNOFF PASS amf-reduced and wrote their figures to runs/signoff.csv (runs/signoff-8.rst). The base revision's release run `release-2` (`signoff run --release`, on commit 0526808, which adds only the record) printed SIGNOFF PASS amf-base with every figure equal to the record. The reduced revision's release run has not been made, so release 1.1 is **signed off in both revisions and released in the base revision only**, and release 1.0 (below) stays the released reduced revision.
+Release 1.1 rebuilds the clock tree of both revisions from the frozen RTL (commit 3dde27c) and the same synthesized netlist. Its layouts are those of commit 668af24, built from a clean clone of that commit. On them the whole runs `signoff-8` (base) and `signoff-8r` (reduced) with `--record` printed SIGNOFF PASS amf-base and SIGNOFF PASS amf-reduced and wrote their figures to runs/signoff.csv (runs/signoff-8.rst). The release runs (`signoff run --release`) printed SIGNOFF PASS in both revisions, each with 24 of 24 figures equal to the record: `release-2` for the base on commit 0526808, which adds only the record, and `release-3` and `release-3r` for both revisions from one `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit c2f0512 with an empty HOME. That command ran end to end in 171 minutes on 15 cores, and rebuilt the layouts of commit 668af24 byte for byte and its GDS files with the same SHA-256. Release 1.1 is therefore **signed off and released in both revisions**.
 
 Every timing and clock target of release 1.1 is met in both revisions. The clock power target and the total power target are missed in both: the clock network takes 19.5 mW in the base and 20.3 mW in the reduced revision, against 17.6 and 17.7 mW in release 1.0. Four changes of the flow aimed at it (runs/power-1.rst); the one kept, power-1, took 5.0 mW off the reduced revision, and the three that went further broke the spread limit.
 
@@ -67,7 +67,7 @@ which runs sign-off's checks of the RTL and the bench, the flow through global p
 | `make clocks-slow`, `make clocks-bad` | The clock report on a tree behind a slow root and on a trunk with a late tap, which it must refuse |
 | `make views-check-bad`, `make scan-enable-report-bad`, `make pin-report-bad` | The views' checks on damaged inputs, which they must refuse |
 | `make pictures` | Layout, density and clock tree pictures of both revisions into doc/images |
-| `make signoff` | Both layouts side by side, the project's own checks, the views, then the sign-off command on each revision (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | Both layouts side by side, the project's own checks, the views, then the sign-off command on each revision (`SIGNOFF_FLAGS=--record` or `--release`, in separate runs, since the command refuses both together) |
 | `make model` | The Murphi models of the DDR ordering rules (outside CI) |
 
 Each stage writes a checkpoint under `build/amf/` and is redone when the content of its inputs changes. Keep `build/` outside the checkout (a link to a folder under `/var/cache`). The base revision's layout runs on `CPUS` (default 0-7) with 8 threads and the reduced revision's on `REDUCED_CPUS` (default 8-11) with 4, and each repeats exactly at its thread count.
@@ -83,15 +83,13 @@ Each stage writes a checkpoint under `build/amf/` and is redone when the content
 
 ## Closed and open
 
-The figures in this README come from the layouts of commit 668af24 (runs `signoff-8`, `signoff-8r` and the flow's clock report) and, for release 1.0, of commit 9ac50ba.
+The figures in this README come from the layouts of commit 668af24 (runs `signoff-8`, `signoff-8r` and the flow's clock report; `release-3` and `release-3r` on the same layouts rebuilt at commit c2f0512 gave the same figures) and, for release 1.0, of commit 9ac50ba.
 
-Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and release 1.0 (`signoff-4`, `signoff-4r`, `release-1`, `release-1r`). For release 1.1: the clock plan and its review (doc/plan.rst, doc/design_review.rst), the new clock tree with its clock report limits and their bad case, shift-mode timing models, the `scan_en` report, the repeatable GDS, the flow's own equivalence check of both final netlists against the RTL (`make equiv-final`, with its bad case), the whole runs with `--record` of both revisions on the layouts of one commit (`signoff-8`, `signoff-8r`, SIGNOFF PASS, 28 checks each), and the base revision's release run (`release-2`, SIGNOFF PASS, 29 checks). signoff/pending is empty, and the lock's testbench list is unchanged.
+Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, and release 1.0 (`signoff-4`, `signoff-4r`, `release-1`, `release-1r`). For release 1.1: the clock plan and its review (doc/plan.rst, doc/design_review.rst), the new clock tree with its clock report limits and their bad case, shift-mode timing models, the `scan_en` report, the repeatable GDS, the flow's own equivalence check of both final netlists against the RTL (`make equiv-final`, with its bad case), the whole runs with `--record` of both revisions on the layouts of one commit (`signoff-8`, `signoff-8r`, SIGNOFF PASS, 28 checks each), the release runs of both revisions (`release-2`, `release-3`, `release-3r`, SIGNOFF PASS, 29 checks each), and `make signoff` end to end from a clean clone (171 minutes, both revisions SIGNOFF PASS). signoff/pending is empty, and the lock's testbench list is unchanged.
 
 Open:
 
-- The reduced revision of release 1.1 has no release run (`--release`). The base revision's, `release-2`, passed.
 - Clock network power, 19.53 mW in the base and 20.28 mW in the reduced revision at tt on the workload, is higher than release 1.0's 17.60 and 17.68 mW, and the total, 159.66 and 160.35 mW, higher than 158.74 and 158.68 mW: two of release 1.1's targets are missed. Four changes of the flow aimed at it (runs/power-1.rst). The kept one, `power-1`, puts the ECO's delay cells at the highest common point of the tree and takes them from cells of at most `clkbuf_4`'s energy (the reduced revision's clock network fell from 25.31 mW). Smaller leaf buffers (`power-2`) and clock buffers in place of plain ones behind the gates (`power-3`) saved under 0.5 mW more and broke the spread limit. Fewer clones with a slower leaf slew aim (`power-4`) met the power target in the reduced revision (17.47 mW) but spread the registers by 0.44 ns at ss. What is left above release 1.0 is the price of the short, even tree: about 180 more leaf buffers behind the cloned gates, the clones' own clock inputs, the inverter trunk's heavier inputs and the delay cells.
-- `make signoff` from a clean clone was run with `SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses in one run. Its layouts, own checks and views passed in 27 minutes; the record runs (67 and 64 minutes) and the base revision's release run (60 minutes) then ran as separate commands in that clone (runs/signoff-8.rst). `make signoff` has not run end to end in one command for release 1.1.
 - The first whole run of release 1.1's flow, `signoff-5` on commit 8245b4a, failed sign-off's clock slew at tt and data slew at ss, and was ended. runs/signoff-5.rst records it with its fix.
 
 The weaknesses below are known.
