@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, before design work and again later, and its clock plan for release 1.1 a third time before the clock work, each time from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and the interface specification, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
+The plan was reviewed twice, before design work and again later, its clock plan for release 1.1 a third time before the clock work, and its plan for spare cells and late changes before release 1.2, each time from the plan and the requirements alone. Each finding below is a concrete case that broke the plan. The fix went into the plan and the interface specification, and the last column names the test or run that covers it. Bench runs are named by their ``+test`` argument in tb/amf_tb.sv.
 
 First review
 ------------
@@ -252,3 +252,68 @@ Release 1.1 clock review
      - high
      - A delay cell goes ahead of the highest gate or tree buffer below which every group is early, and is a clock delay buffer or a clock buffer up to ``clkbuf_4`` (commit 668af24): 165 and 332 cells, 0.5 and 0.9 mW. The clock network still takes 19.5 and 20.3 mW against release 1.0's 17.6 and 17.7 mW; three further changes that lowered it each broke the spread limit and were withdrawn. The power target stays missed (README)
      - sign-off ``power`` in signoff-8 and signoff-8r; runs/power-1.rst (power-1 to power-4)
+
+Release 1.2 spare-cell review
+-----------------------------
+
+The plan's section on spare cells and late changes was reviewed from the requirements and the plan alone before any layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Read as two separate exclusions (within 80 um of the strip's edges, and within 60 um of a channel), the rules leave no site in the north band or the channels west of x = 3,932 um. Lane writers and drain capture registers would then be 540 to 820 um from the nearest cluster, and the first pass could not end
+     - high
+     - The exclusion is one zone, the channel mouths: sites within 60 um of a channel and within 80 um of the strip's edge. The plan now says so, and gives the coverage measured on both layouts: 93 clusters bring every logic cell within 191.8 um (base) and 193.5 um (reduced), and the spare sites stage stops if more than 128 would be needed
+     - spare sites stage of both revisions (``make spares``)
+   * - E2
+     - Sites are chosen in each layout on its own, so cluster 17 of the base and of the reduced revision serve different logic, and one list of connections cannot fix both
+     - medium
+     - None needed in the layout. Repair buffers and net names already differ between the revisions, so a fix in both needs one list of connections for each, against that revision's spares list. The plan states this
+     - plan, Names and the spares list
+   * - E3
+     - A stage that removes the wiring of every touched net redraws their met3 and higher segments, which the change does not need, and moves every existing sink's delay
+     - medium
+     - Only nets that lost a pin are routed anew. Nets that only gained pins keep their wiring and get branches, and new wiring is limited to met1 and met2. In the drill, one met3 segment of the net that left its register goes with it, and met4, met5 and their vias are unchanged
+     - drill run ``drill-1``, ``frozen`` layers
+   * - E4
+     - No ``frozen`` table is given for either step, and a metal-only change cannot keep ``netlist`` or ``logic``, which its function change breaks. No RTL patch is planned for equivalence and the testbench
+     - medium
+     - One configuration for each step (signoff/amf-spares.toml, signoff/amf-drill.toml). The drill keeps ports, clock tree, placement, base layers, pins, pin order, outline and the layers that it does not use, with nothing excepted. Its RTL and bench patches in eco/ are applied to a copy, which is synthesized for ``equiv`` and read by ``rtl``, ``bench`` and ``gatesim``
+     - sign-off runs ``spares-1``, ``spares-1r`` and ``drill-1``
+   * - E5
+     - Neighbouring nets that the router moves while it routes the tie nets, clock nets among them, fail every kept layer, and the clock report has 30 ps of margin left at ss
+     - medium
+     - The tie nets are routed with every released wire held as fixed special wiring, so the router cannot move one. Spares take only sites under which no released li1 or met1 wire runs, so every pin can be reached. ``nets_rerouted`` is held at 0 by a goal, and met3 to met5 are kept layers
+     - ``frozen`` and goals in ``spares-1`` and ``spares-1r``; the flow's clock report of both revisions
+   * - E6
+     - A held value built from cross-coupled spare gates is a loop, unscanned, that timing and equivalence cannot follow
+     - medium
+     - The plan states that a fix that needs a new register or a held value needs new base layers
+     - plan, Cluster mix
+   * - E7
+     - The plain fill cell beside each tie cell of release 1.1 is a fill cell, so a cluster or a refill could be put against a ``conb_1`` and break ``npc.2``
+     - medium
+     - Only the fill and decap cells of the finishing stage's filler step (``FILLER_*``) are taken. The fill cells beside tie cells are named apart and never taken, and each spare tie cell has its own plain fill on each side
+     - sign-off ``drc`` in ``spares-1`` and ``spares-1r``
+   * - E8
+     - The ID change needs spare outputs to drive spare inputs, but the list names only existing nets
+     - low
+     - A net that the list names and the layout lacks is made by the stage
+     - eco/id_revision/connections.txt, drill run ``drill-1``
+   * - E9
+     - A 9-bit pointer compare needs nine ``xor2``; at one for each cluster a fix reaches out about 310 um
+     - low
+     - Each cluster carries two ``xor2_1`` in place of one ``xor2_2``, 0.46 um more row
+     - plan, Cluster mix
+   * - E10
+     - The start is called the database that sign-off passed, yet release 1.1 misses its clock power target
+     - low
+     - None needed. The power targets of release 1.1 are goals of that release, not limits of sign-off, which passed both revisions (``release-3``, ``release-3r``). The two misses stay listed in the README
+     - README

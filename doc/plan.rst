@@ -176,6 +176,72 @@ Reduced revision
 
 The reduced revision is placed and routed from the base's scan-inserted netlist, unchanged, in an outline whose south edge rises by the southern 4% rounded up to whole rows, 65.28 um at the built core. North, east and west pins stay at their base positions, which lie above the southern 4%, and south pins move north with the edge and keep their order and x positions. Pins are compared with the north-west corner held fixed.
 
+Spare cells and late changes
+----------------------------
+
+Once a chip's base layers are made, a logic fix in this block can go in only through metal and vias. Release 1.2 therefore carries spare gates in both revisions, added to the routed layouts of release 1.1 as an ECO that moves no cell of 1.1. The flow that connects them has been run once, on a copy of the base revision, to change the revision byte of the ID register.
+
+Cluster mix
+~~~~~~~~~~~
+
+A late fix in this block is most likely one more term in a control condition (a valid, ready, enable or clear in the lane writers, the drain, the arbiter or a reader), an inverted polarity, one more input to a data select, a compare bit, or a buffer on a net that the fix makes longer. The synthesized netlist is built mostly from these cells: after the flip-flops, ``a22o`` and ``a22oi`` (8.1% and 6.0% of cells), inverters (8.1%), ``nand2`` (6.3%), ``a221oi`` (5.1%), ``o21ai`` (4.1%) and ``nor2`` (2.5%). Each cluster holds 16 spare gates and one tie cell:
+
+=============== ====== =============================================================
+Cell            Count  Typical use in a fix
+=============== ====== =============================================================
+``inv_2``       2      A polarity, or the inverted form of a new term
+``nand2_2``     2      One more term in a valid, ready or enable
+``nor2_2``      2      The same in the other polarity, or a clear
+``a21oi_2``     1      A term added to an AND-OR condition, such as a state hold
+``o21ai_2``     1      The same in the OR-AND form
+``a22oi_2``     1      A two-way select, as most data steering is built
+``nand3_2``     1      A decode of three address or state bits
+``mux2_2``      2      A data bit taken from another source or a constant
+``xor2_1``      2      Compare bits or a conditional inversion
+``buf_4``       1      A reconnected net of moderate length
+``buf_8``       1      A long or heavily loaded net
+``conb_1``      1      The tie cell of the cluster
+=============== ====== =============================================================
+
+A cluster is 51.06 um of row and 138.9 um2, with a plain ``fill_1`` on each side of the tie cell. Its 35 spare inputs are tied alternately to the tie cell's low and high outputs, so no tie net carries more than 18 pins. Spare outputs are left unloaded.
+
+The clusters hold no flip-flop. A spare register needs a clock. On a clock net of release 1.1 it would change that net and the clock tree, which the change keeps, and with its clock pin tied it would be an unclocked register that sign-off's ``constrained`` check refuses. It would also be a flip-flop outside the 16 scan chains that doc/integration.rst and the scan description list. Gates wired into a loop are no substitute, because the loop is unscanned state that timing and equivalence cannot follow. A fix that needs a new register or a held value therefore needs new base layers.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+About 2% of the standard-cell area is a usual share. The base revision has 916,712 um2 of cells other than fill, decap and taps, and 128 clusters take 17,777 um2, 1.94% (1.89% of the reduced revision's 942,692 um2). That is 2,048 spare gates and 128 tie cells.
+
+Clusters are placed near the logic that a fix would touch. The sites are chosen on a 20 um grid of the core outside the macros, in two passes over the placed logic cells (every cell other than fill, decap and taps), counted in 10 um bins. The first pass picks, one at a time, the site that brings the most cells within 190 um of a cluster, until every cell is that near. On the release 1.1 layouts it needs 93 clusters in each revision, and every logic cell then lies within 191.8 um (base) and 193.5 um (reduced) of a cluster. The second pass places the remaining 35 clusters one at a time where they bring the most cells within 100 um of a cluster, so the dense logic of the east region and the south band gets the most spares. With all 128, 90.4% of the base's logic cells (89.6% of the reduced revision's) lie within 100 um of a cluster. The channel mouths are excluded because routing is tightest there: no site lies within 60 um of a channel and within 80 um of the strip's north or south edge. The north band between the channels and the channels away from their ends stay open, so the lane writers and the drain's capture registers have clusters near them.
+
+The spare cells take the sites of fill and decap cells only. Around each cluster site, within 120 um, the rows are searched for runs of fill and decap cells between taps and logic cells, and the cluster's cells are packed into the nearest runs. A site under a released wire on li1 or met1 is not used, because a spare there could not be reached without moving that wire. The fill and decap cells that the spares overlap are removed, and the free sites that remain are filled again with fill and decap cells. The plain fill cells beside every tie cell of release 1.1 are never taken, so no spare and no refill abuts a ``conb_1``, which would break the kit's ``npc.2`` rule.
+
+Names and the spares list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every added cell and net is named for what it is: ``spare_017_nand2_1`` is the second ``nand2_2`` of cluster 17, ``spare_017_tie`` is its tie cell, ``spare_017_low`` and ``spare_017_high`` are its tie nets, and ``spare_fill_*`` are the fill and decap cells that fill the free sites again. Clusters are numbered from west to east in each revision, so cluster 17 of the base and of the reduced revision hold the same cells but need not lie beside the same logic. The hand-off views of each revision include the spares list (``amf_base_spares.csv`` and ``amf_reduced_spares.csv``), with each cell's name, type, cluster and place in the layout.
+
+A metal-only change is made by a flow stage that reads a list of connections, one line for each pin that moves: the instance, the pin and the net it moves to. A net that the list names and the layout lacks is made, so spares can drive each other. Repair buffers differ between the revisions, so a fix in both needs one list for each revision. The stage routes only the nets that it touched. A net that lost a pin is routed anew so that no stub is left, and a net that only gained pins keeps its wiring and gets new branches. Every other wire of the layout is held, and the new wiring is limited to met1 and met2, so met3 and above change only where a net that lost a pin had wire there.
+
+Start database and what each step changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change starts from each revision's released database of release 1.1, after filler, and not from its checkpoint before filler. The released database is the one that sign-off passed, with its antenna diodes and routes, and only the fill and decap cells that the spares overlap are taken out. Starting before filler would mean running the finishing stage again, which names every fill cell afresh and routes the antenna diodes again, so the comparison with the released layout would show changes that have nothing to do with the spares.
+
+The tie nets are routed with every wire of release 1.1 held in place: for that route every other net is made special, with its wiring as fixed special wiring, and afterwards it takes its own wiring back. The router cannot move a released wire, so no net of release 1.1 is rerouted. The steps and what they can change are:
+
+=========================== ==================================================================================================
+Step                        What it can change
+=========================== ==================================================================================================
+Spare and tie placement     Nothing in timing, because the spares connect to no logic. Static IR drop grows by the spares'
+                            leakage only. Decoupling capacitance falls by the decaps removed, which static analysis does not see
+Tie net routing             New wires on met1 and met2 inside each cluster, whose coupling to their neighbours can move those
+                            delays by a picosecond or two. No released wire moves
+Metal-only change           The nets that it touches and their new paths through the spares. Base layers stay as they are
+=========================== ==================================================================================================
+
+Sign-off's ``frozen`` check compares each final layout with its start. For the spares, it keeps the ports, netlist, logic, clock tree, placement, pins, pin order, outline and the layers met3 to met5 with their vias, and excepts only the ``spare_*`` cells and nets and the fill and decap cells (``FILLER_*``) of release 1.1. Its goals hold ``cells_moved``, ``cells_resized`` and ``nets_rerouted`` at 0. For a metal-only change, it keeps the ports, clock tree, placement, base layers, pins, pin order, outline and every layer that the change does not use, with nothing excepted. The netlist and logic change by design, and sign-off's equivalence checks prove the changed layout against the patched RTL instead. Every target of release 1.1 holds for release 1.2, and its sign-off is rerun in full on the changed layouts.
+
 Verification
 ------------
 
