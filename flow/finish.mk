@@ -38,8 +38,8 @@ $(BUILD)/$(2)/$(1).txt: $(call sums,$(3) $(FINISH) $(4))
 	grep -v '^\[INFO' $(BUILD)/$(2)/logs/$(1).log > $$@
 endef
 
-# A revision from its placed design to the GDS: VARIANT PLACED
-define revision
+# A revision from its placed design to its final database: VARIANT PLACED
+define revision_stages
 $(eval $(call finish_stage,trunk,$(1),$(TREE) $(2)))
 $(eval $(call finish_report,taps,$(1),flow/check_taps.tcl,$(TREE) $(BUILD)/$(1)/trunk.odb))
 $(eval $(call finish_stage,cts,$(1),$(TREE) $(BUILD)/$(1)/trunk.odb $(BUILD)/$(1)/taps.txt))
@@ -51,6 +51,10 @@ $(eval $(call finish_stage,eco,$(1),flow/clock_leaves.tcl $(BUILD)/$(1)/route.od
 $(BUILD)/$(1)/antenna_pins.txt: $(call sums,flow/antennas.tcl $(BUILD)/$(1)/eco.odb)
 	VARIANT=$(1) $$(LAYOUT) flow/antennas.tcl 2>&1 | tee $(BUILD)/$(1)/logs/antennas.log
 $(eval $(call finish_stage,final,$(1),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/antenna_pins.txt,finish))
+endef
+
+# The GDS, picture and reports of a revision's final database: VARIANT
+define revision_results
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py flow/finish.mk
 	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|" \
 	  -e "s|layer_map('|layer_map($(FILL_LAYERS)'|" $(KLAYOUT_TECH) > $(BUILD)/$(1)/klayout.lyt
@@ -62,8 +66,10 @@ $(eval $(call finish_report,utilization,$(1),flow/utilization.tcl,$(BUILD)/$(1)/
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png $(BUILD)/$(1)/clocks.txt $(BUILD)/$(1)/utilization.txt
 endef
 
+ifeq ($(ECO),)
+
 # Base revision, from the flow's placed design
-$(eval $(call revision,base,$(BUILD)/placed.odb))
+$(eval $(call revision_stages,base,$(BUILD)/placed.odb))
 trunk: $(BUILD)/base/trunk.odb
 check-taps: $(BUILD)/base/taps.txt
 cts: $(BUILD)/base/cts.odb
@@ -85,7 +91,14 @@ $(REDUCED)/global.odb: $(call sums,flow/global.tcl $(FLOW) $(REDUCED)/scan.odb) 
 	BUILD=$(REDUCED) $(LAYOUT) flow/global.tcl 2>&1 | tee $(REDUCED)/logs/global.log
 $(REDUCED)/placed.odb: $(call sums,flow/placed.tcl $(FLOW) $(REDUCED)/global.odb)
 	BUILD=$(REDUCED) $(LAYOUT) flow/placed.tcl 2>&1 | tee $(REDUCED)/logs/placed.log
-$(eval $(call revision,reduced,$(REDUCED)/placed.odb))
+$(eval $(call revision_stages,reduced,$(REDUCED)/placed.odb))
+
+else
+include flow/$(ECO).mk
+endif
+
+$(eval $(call revision_results,base))
+$(eval $(call revision_results,reduced))
 
 # Pins of the reduced revision against the base, and a moved pin that the
 # comparison must refuse
