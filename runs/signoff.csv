@@ -43,3 +43,47 @@ amf-reduced,setup_slack_ns,1.12667
 amf-reduced,synth_cells,44747
 amf-reduced,timed_endpoints,77207
 amf-reduced,wire_length_um,4.61843e+06
+amf-spares-base,bench_acq_cycles_per_row,2
+amf-spares-base,bench_acq_lost_words,0
+amf-spares-base,bench_cycles,17178
+amf-spares-base,bench_disp_beats_per_kcycle,40.1
+amf-spares-base,bench_disp_read_beats_per_kcycle,160.5
+amf-spares-base,bench_host_beats_per_kcycle,166
+amf-spares-base,bench_host_read_beats_per_kcycle,166
+amf-spares-base,bench_meas_beats_per_kcycle,168.6
+amf-spares-base,bench_meas_read_beats_per_kcycle,168.8
+amf-spares-base,cell_area_um2,934699
+amf-spares-base,core_area_um2,7.5638e+06
+amf-spares-base,die_area_um2,7.70025e+06
+amf-spares-base,excepted_endpoints,2542
+amf-spares-base,exceptions,12
+amf-spares-base,hold_slack_ns,0.007386
+amf-spares-base,max_delays_ns,12
+amf-spares-base,period_ns,12
+amf-spares-base,power_mw,159.677
+amf-spares-base,setup_slack_ns,1.49347
+amf-spares-base,synth_cells,44747
+amf-spares-base,timed_endpoints,77213
+amf-spares-base,wire_length_um,4.72535e+06
+amf-spares-reduced,bench_acq_cycles_per_row,2
+amf-spares-reduced,bench_acq_lost_words,0
+amf-spares-reduced,bench_cycles,17178
+amf-spares-reduced,bench_disp_beats_per_kcycle,40.1
+amf-spares-reduced,bench_disp_read_beats_per_kcycle,160.5
+amf-spares-reduced,bench_host_beats_per_kcycle,166
+amf-spares-reduced,bench_host_read_beats_per_kcycle,166
+amf-spares-reduced,bench_meas_beats_per_kcycle,168.6
+amf-spares-reduced,bench_meas_read_beats_per_kcycle,168.8
+amf-spares-reduced,cell_area_um2,960636
+amf-spares-reduced,core_area_um2,7.25189e+06
+amf-spares-reduced,die_area_um2,7.38702e+06
+amf-spares-reduced,excepted_endpoints,2542
+amf-spares-reduced,exceptions,12
+amf-spares-reduced,hold_slack_ns,0.029447
+amf-spares-reduced,max_delays_ns,12
+amf-spares-reduced,period_ns,12
+amf-spares-reduced,power_mw,160.367
+amf-spares-reduced,setup_slack_ns,1.12637
+amf-spares-reduced,synth_cells,44747
+amf-spares-reduced,timed_endpoints,77207
+amf-spares-reduced,wire_length_um,4.64206e+06
