@@ -8,7 +8,7 @@ The block comes in two revisions built from one frozen netlist. The base revisio
 Views
 -----
 
-``make views`` builds the views of both revisions into ``build/amf/<revision>/views/``, where ``<revision>`` is ``base`` or ``reduced``.
+The hand-off views are those of release 1.2, the layouts of release 1.1 with spare cells. ``make spares-own-checks`` builds them for both revisions into ``build/amf12/<revision>/views/``, where ``<revision>`` is ``base`` or ``reduced``, and ``make views`` builds release 1.1's into ``build/amf/<revision>/views/``. The files are named alike in both.
 
 ============================================= =========================================================================================
 File                                          Contents
@@ -24,6 +24,7 @@ File                                          Contents
 ``amf_func.sdc``, ``amf_shift.sdc``           The block's constraints of the functional and the scan shift mode, each in one file
 ``amf_<revision>_scan.md``                    Scan chains and test protocol, traced from the final netlist
 ``amf_reduced_pins.rst``                      Every pin of the reduced revision against the base
+``amf_<revision>_spares.csv``                 Release 1.2 only: every spare cell and tie cell, with its cluster and place
 ============================================= =========================================================================================
 
 The build checks its own views. Every pin of the abstract must equal the final DEF's in name, layer and box. Each functional model must agree with the layout's own timing within 15 ps at eleven ports on the four edges, and each shift model at the scan inputs and outputs of chains 0 and 15, for setup, hold and clock-to-output. The scan enable report must find every scan multiplexer and clock gate reached from ``scan_en`` with positive slack. The pin report must find the kept pins in place and the south pins raised with the edge. ``make views-check-bad``, ``make scan-enable-report-bad`` and ``make pin-report-bad`` show each check refusing a damaged input.
@@ -34,8 +35,8 @@ Outline and pins
 =========== ===================== ====================================== ==============================
 Revision    Outline (um)          Utilization                            Run
 =========== ===================== ====================================== ==============================
-Base        4,798.26 x 1,604.80   43.4%                                  flow's script, commit 668af24
-Reduced     4,798.26 x 1,539.52   45.5% (at most 48%)                    flow's script, commit 668af24
+Base        4,798.26 x 1,604.80   43.6% (1.1: 43.4%)                     flow's script, commit 88eacc5
+Reduced     4,798.26 x 1,539.52   45.8% (1.1: 45.5%; at most 48%)        flow's script, commit 88eacc5
 =========== ===================== ====================================== ==============================
 
 Signal pins on the north and south edges are met2 shapes of 0.14 x 0.49 um, and those on the east and west edges are met3 shapes of 0.8 x 0.3 um, each at the die's edge. The supply pins are the ends of the block's straps, 1.6 x 2.0 um on met4 on the north edge and 2.0 x 3.2 um on met5 on the east and west edges. Positions below are the centres of the pins, along the edge from the west end (north and south) or as depth below the north edge (east and west). They hold for both revisions.
@@ -121,6 +122,8 @@ Figure                                         ss_100C_1v60     tt_025C_1v80    
 ============================================== ================ ================ ================
 
 The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of release 1.1 (commit 668af24; runs ``signoff-8`` and ``signoff-8r`` judged them). Release 1.0's tree took 7.67 ns at ss in the base and 7.35 ns in the reduced revision (runs/signoff-4.rst). The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). Itri-AMF plan, section Clock tree, derives the tree and its figures.
+
+Sign-off reports a clock spread of its own (``clock_skew_ns``): for each clock, mode and corner, the latest minus the earliest arrival at a register clock pin, each arrival the midpoint of its early and late value, without the macros' clock pins and the clock gates, and then the largest of these. That is the flow's clock report's spread over all registers, with the same 16,361 ``clk`` registers, but sign-off extracts the parasitics itself. On the reduced revision of release 1.1 its figure is 0.320 ns at ss, set by ``u_drain.g_lane[5].south_q[29]`` in the read channel between macros 5 and 6 (4.362 ns) and ``u_meas.u_request.backlog[18]`` in the south band (4.043 ns). On the flow's extraction those two lie 0.222 ns apart: sign-off's puts the first 41 ps later and the second 56 ps earlier. The first shares its leaf buffer with one other register, behind a delay cell of the ECO, and without those two the figure would be 0.296 ns. In the base revision the figures are 0.260 ns (sign-off) and 0.269 ns (clock report). Sign-off sets no limit on this figure. The flow's limit of 0.30 ns at ss is judged on the flow's extraction, and on sign-off's the reduced revision is 0.020 ns over it. runs/spares-1.rst traces both figures.
 
 The block's port budgets count from the mean clock arrival at its registers, not from its clock pin. Every register on a port path arrives within 300 ps of that mean at every corner. Balance the ``clk`` pin as a clock sink with its own insertion delay equal to the block's mean, so that the block's registers see each edge when the registers of the front end, the DDR controller and the consumers do. The same holds for ``ring_clk`` against the ring's neighbours. Because the insertion delay changes with the corner, balance it at every corner, and use the models' clock tree arcs of that corner. If you instead align the clock at the pin, every input loses the insertion delay from its hold margin, about 4 ns at ss.
 
@@ -246,10 +249,19 @@ The reduced revision's die starts 65.28 um above the origin of its GDS, which is
 
 The reduced revision's whole sign-off run of release 1.1 is ``signoff-8r``, on the layouts of commit 668af24, and its release run ``release-3r``; the README gives its figures and verdict. Release 1.0's were ``signoff-4r`` and ``release-1r``.
 
+Spare cells
+-----------
+
+Release 1.2 adds 128 clusters of spare gates to each revision, so that a late logic fix can be made in metal and vias alone. Each cluster holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an ``a22oi_2``, a ``nand3_2``, two ``mux2_2``, two ``xor2_1``, a ``buf_4`` and a ``buf_8``, with a ``conb_1`` whose two outputs tie every spare input. Spare outputs are unconnected. The clusters lie within about 194 um of every logic cell, and more of them in the east region and the south band, where most logic is. Itri-AMF plan, section Spare cells and late changes, gives the mix, the number and the sites.
+
+``amf_<revision>_spares.csv`` among each revision's views lists every spare cell and tie cell with its cluster and its place in the layout (lower left corner, in um). Cells are named ``spare_<cluster>_<kind>_<n>``, tie cells ``spare_<cluster>_tie``, and tie nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Cluster numbers run from west to east in each revision, so the same number can lie beside different logic in the base and the reduced revision.
+
+A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster (``make drill``; runs/drill-1.rst). The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
+
 Known limits
 ------------
 
-* Release 1.1 (layouts of commit 668af24) is signed off with ``--record`` in both revisions (``signoff-8``, ``signoff-8r``) and released in both (``release-2`` and ``release-3`` for the base, ``release-3r`` for the reduced revision), each printing SIGNOFF PASS. Release 1.0 (commit 9ac50ba) stays buildable. Both releases are described here; the figures are release 1.1's unless they name release 1.0.
+* Release 1.2 (layouts of commit 88eacc5, release 1.1 with spare cells) is signed off with ``--record`` in both revisions (``spares-1``, ``spares-1r``), but its release runs have not been made. Release 1.1 (layouts of commit 668af24) is signed off and released in both revisions (``signoff-8``, ``signoff-8r``, ``release-2``, ``release-3``, ``release-3r``), and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.1's unless they name release 1.2 or 1.0; release 1.2 keeps them within a picosecond and 0.02 mW (runs/spares-1.rst).
 * The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
 * The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of commit 668af24 pass; a clone moved to another enable is refused).
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
