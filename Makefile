@@ -164,7 +164,7 @@ model:
 # revision in turn. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: layouts own-checks signoff-1.1 release-1.1-check spares spares-own-checks drill
+.PHONY: layouts own-checks signoff-1.1 release-1.1-check spares spares-own-checks pictures-spares drill
 layouts:
 	$(MAKE) -j2 base reduced
 own-checks: layouts
@@ -187,6 +187,8 @@ spares: release-1.1-check
 spares-own-checks: spares
 	$(MAKE) BUILD=$(SPARES_BUILD) ECO=spares SIM_BUILD=$(SPARES_BUILD)/scansim \
 	  check-pins scan-sim xprop scan-sim-reduced xprop-reduced views
+pictures-spares: spares
+	$(MAKE) BUILD=$(SPARES_BUILD) ECO=spares spare-pictures
 
 # Metal-only drill on a copy of release 1.2's base revision: the patched RTL
 # synthesized for the equivalence check, and the spares connected in metal,

@@ -218,7 +218,7 @@ Sign-off sets no limit on this figure. The flow's own limit of 0.30 ns at ss (It
 Pictures
 --------
 
-doc/images/amf-base-spares.png and amf-reduced-spares.png (``make spare-pictures``) show each revision's placed cells with the spare cells highlighted.
+doc/images/amf-base-spares.png and amf-reduced-spares.png (``make pictures-spares``) show each revision's placed cells with the spare cells highlighted.
 
 Not run
 -------
