@@ -256,7 +256,7 @@ Release 1.2 adds 128 clusters of spare gates to each revision, so that a late lo
 
 ``amf_<revision>_spares.csv`` among each revision's views lists every spare cell and tie cell with its cluster and its place in the layout (lower left corner, in um). Cells are named ``spare_<cluster>_<kind>_<n>``, tie cells ``spare_<cluster>_tie``, and tie nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Cluster numbers run from west to east in each revision, so the same number can lie beside different logic in the base and the reduced revision.
 
-A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster (``make drill``; runs/drill-1.rst). The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
+A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster and a ``buf_4`` of the next (``make drill``; runs/drill-1.rst). Its first version left out the buffer and failed sign-off's slew limit on the net that a ``buf_1`` then drove 100 um, so check the drive of every net that a fix lengthens. The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
 
 Known limits
 ------------

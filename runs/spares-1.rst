@@ -1,19 +1,19 @@
 spares-1 and spares-1r: release 1.2, spare clusters on release 1.1
 ===================================================================
 
-Release 1.2 is the released layouts of release 1.1 (commit 668af24) with 128 clusters of spare gates added to each revision by ``make spares`` at commit 88eacc5. The frozen RTL (3dde27c) and the synthesized netlist are unchanged. make first rebuilds the layouts of release 1.1 from the committed flow and checks their GDS against runs/release-1.1.sha256, the SHA-256 that runs/signoff-8.rst records, and then runs ``flow/spare_sites.py`` and ``flow/spares.tcl`` on each revision's final database. signoff/amf-spares.toml judges the result, with a ``frozen`` comparison against the final DEF of release 1.1.
+Release 1.2 is the released layouts of release 1.1 (commit 668af24) with 128 clusters of spare gates added to each revision by ``make spares`` at commit 88eacc5. The frozen RTL (3dde27c) and the synthesized netlist are unchanged. ``make spares`` first builds the layouts of release 1.1 from the committed flow and checks their GDS against runs/release-1.1.sha256, the SHA-256 that runs/signoff-8.rst records, and then runs ``flow/spare_sites.py`` and ``flow/spares.tcl`` on each revision's final database. In the working checkout the spare stage ran on its own (``make BUILD=build/amf12 ECO=spares layouts``, which ``make spares`` calls), on the release 1.1 layouts already built there, and ``make release-1.1-check`` passed on those layouts afterwards. signoff/amf-spares.toml judges the result, with a ``frozen`` comparison against the final DEF of release 1.1.
 
 ======================  =========  ==============================================================  =========
 Step                    Revision   Outcome                                                         Time
 ======================  =========  ==============================================================  =========
-``make spares``         both       release 1.1 checked (both SHA-256 equal), 128 clusters each,    not timed
+spare stage             both       128 clusters each, release 1.1 checked (both SHA-256 equal),    not timed
                                    0 routing violations, 0 nets of release 1.1 rerouted
 own checks and views    both       all passed (below)                                              not timed
 spares-1                base       ``--record``, 8 jobs: SIGNOFF PASS amf-spares-base              5,521 s  
 spares-1r               reduced    ``--record``, 8 jobs: SIGNOFF PASS amf-spares-reduced           4,437 s  
 ======================  =========  ==============================================================  =========
 
-Both whole runs shared the machine with other work for part of their time (the continuous integration run of commit 9470a1b, the drill's layout and a few ``--only`` runs), so their times are longer than release 1.1's 4,424 and 4,150 s. KLayout's DRC deck sets the length of each run.
+spares-1 shared the machine with other work for part of its time (the own checks, the continuous integration run of commit 9470a1b, the drill's layout and a few ``--only`` runs), so it took longer than release 1.1's 4,424 s. spares-1r ran alone, in 4,437 s against 4,150 s. KLayout's DRC deck sets the length of each run.
 
 The change
 ----------
