@@ -201,13 +201,15 @@ drill: spares
 
 # Sign-off of release 1.2 and of the metal-only drill, one whole run at a
 # time, from the rebuilt layouts of release 1.1. SIGNOFF_FLAGS goes to the
-# runs of release 1.2; the drill is not released.
+# runs of release 1.2; the drill is not released, and DRILL_FLAGS takes
+# --record for the run that writes its record.
+DRILL_FLAGS ?=
 signoff: spares-own-checks drill
 	status=0; \
 	signoff run signoff/amf-spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/spares-base || status=1; \
 	signoff run signoff/amf-spares.toml -D variant=reduced -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/spares-reduced || status=1; \
-	signoff run signoff/amf-drill.toml -j $(SIGNOFF_JOBS) --out build/signoff/drill || status=1; \
+	signoff run signoff/amf-drill.toml -j $(SIGNOFF_JOBS) $(DRILL_FLAGS) --out build/signoff/drill || status=1; \
 	exit $$status
 
 clean:

@@ -84,7 +84,7 @@ which runs sign-off's checks of the RTL and the bench, the flow through global p
 | `make spares-own-checks` | The own checks and hand-off views of release 1.2, with the spares lists |
 | `make drill` | The metal-only drill on a copy of release 1.2's base revision (`build/amfdrill/`), timed from the patched RTL |
 | `make pictures-spares` | The pictures of both revisions of release 1.2 with the spares marked, into doc/images |
-| `make signoff` | Release 1.1's layouts rebuilt and checked, release 1.2 built with its own checks and views, the drill built, then the sign-off command on release 1.2's base and reduced revisions and on the drill, one at a time (`SIGNOFF_FLAGS=--record` or `--release` for release 1.2, in separate runs, since the command refuses both together) |
+| `make signoff` | Release 1.1's layouts rebuilt and checked, release 1.2 built with its own checks and views, the drill built, then the sign-off command on release 1.2's base and reduced revisions and on the drill, one at a time (`SIGNOFF_FLAGS=--record` or `--release` for release 1.2, in separate runs, since the command refuses both together; `DRILL_FLAGS=--record` for the drill's recorded run) |
 | `make signoff-1.1` | Release 1.1's own checks, views and sign-off, as its release was made |
 | `make model` | The Murphi models of the DDR ordering rules (outside CI) |
 
