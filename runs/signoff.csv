@@ -21,6 +21,28 @@ amf-base,setup_slack_ns,1.4937
 amf-base,synth_cells,44747
 amf-base,timed_endpoints,77213
 amf-base,wire_length_um,4.7014e+06
+amf-drill,bench_acq_cycles_per_row,2
+amf-drill,bench_acq_lost_words,0
+amf-drill,bench_cycles,17178
+amf-drill,bench_disp_beats_per_kcycle,40.1
+amf-drill,bench_disp_read_beats_per_kcycle,160.5
+amf-drill,bench_host_beats_per_kcycle,166
+amf-drill,bench_host_read_beats_per_kcycle,166
+amf-drill,bench_meas_beats_per_kcycle,168.6
+amf-drill,bench_meas_read_beats_per_kcycle,168.8
+amf-drill,cell_area_um2,934699
+amf-drill,core_area_um2,7.5638e+06
+amf-drill,die_area_um2,7.70025e+06
+amf-drill,excepted_endpoints,2542
+amf-drill,exceptions,12
+amf-drill,hold_slack_ns,0.007386
+amf-drill,max_delays_ns,12
+amf-drill,period_ns,12
+amf-drill,power_mw,159.679
+amf-drill,setup_slack_ns,1.49347
+amf-drill,synth_cells,44521
+amf-drill,timed_endpoints,77213
+amf-drill,wire_length_um,4.72606e+06
 amf-reduced,bench_acq_cycles_per_row,2
 amf-reduced,bench_acq_lost_words,0
 amf-reduced,bench_cycles,17178

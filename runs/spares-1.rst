@@ -220,7 +220,36 @@ Pictures
 
 doc/images/amf-base-spares.png and amf-reduced-spares.png (``make pictures-spares``) show each revision's placed cells with the spare cells highlighted.
 
+Release runs and ``make signoff``
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release DRILL_FLAGS=--record`` ran as one command in a clean clone of commit 250b589, which adds only records, notes and the Makefile's ``DRILL_FLAGS`` to 88eacc5 and changes nothing that the layouts are built from. It ran with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, with ``build/`` a link to a folder of its own under /var/cache. In 1,964 s it rebuilt both layouts of release 1.1 from the committed flow, checked their GDS against runs/release-1.1.sha256 (both ``OK``), built release 1.2 in both revisions, ran the own checks and wrote the views, and built the drill. It then ran the sign-off command on release 1.2's base, its reduced revision and the drill, one whole run at a time, at the Makefile's 8 jobs.
+
+=====================  ========  ==============================================================  ========
+Run                    Revision  Outcome                                                         Time
+=====================  ========  ==============================================================  ========
+release-4              base      ``--release``: SIGNOFF PASS amf-spares-base, 30 checks,          4,288 s
+                                 ``frozen`` and ``record`` (24 of 24) passing
+release-4r             reduced   ``--release``: SIGNOFF PASS amf-spares-reduced, 30 checks,       4,498 s
+                                 ``frozen`` and ``record`` (24 of 24) passing
+=====================  ========  ==============================================================  ========
+
+The drill's run from the same command is recorded in runs/drill-1.rst. The GDS files that the clone built for release 1.2 have the same SHA-256 as those of spares-1 and spares-1r (base ``e4651b5e...88d2``, reduced ``a4586e22...5e7f``), and every figure of release-4 and release-4r equals spares-1's and spares-1r's; only the time of the RTL simulation differs. The own checks in the clone gave the results above: pins 0 differences, scan shift of 16 of 16 chains, and the abstract's 1,965 pins and 2,235 shapes with 0 differences.
+
+From release-4 (release-4r lists the same checks, with ``drc`` in 4,497 s)::
+
+  PASS  frozen       15 of 15 items passed, 853 s
+          note: netlist: frozen.except allows 2176 changes
+  PASS  slack        42 of 42 items passed, 1647 s
+  PASS  electrical   19 of 19 items passed, 1640 s
+  PASS  drc          3 of 3 items passed, 4287 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS amf-spares-base: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone, because the locked copies that it compares with lie beside the working checkout, not beside the clone; so it was in release 1.1's release runs. In the working checkout, the sign-off command's own lock comparison (``signoff lock``) passed on the same day: 0 of 17 locked files missing or changed, and 0 pending rows.
+
 Not run
 -------
 
-The ``--release`` runs of both revisions and ``make signoff`` from a clean clone, which rebuilds release 1.1, checks it against its record and builds and signs off release 1.2 and the drill, have not been run. The times of the spare stage and of the own checks were not taken on their own.
+The times of the spare stage and of the own checks were not taken on their own; the clone's 1,964 s cover the rebuild of release 1.1, its check, release 1.2 with its own checks and views, and the drill.
