@@ -281,17 +281,17 @@ The plan's section on spare cells and late changes was reviewed from the require
      - A stage that removes the wiring of every touched net redraws their met3 and higher segments, which the change does not need, and moves every existing sink's delay
      - medium
      - Only nets that lost a pin are routed anew. Nets that only gained pins keep their wiring and get branches, and new wiring is limited to met1 and met2. In the drill, one met3 segment of the net that left its register goes with it, and met4, met5 and their vias are unchanged
-     - drill run ``drill-1``, ``frozen`` layers
+     - drill runs ``drill-1`` and ``drill-3``, ``frozen`` layers
    * - E4
      - No ``frozen`` table is given for either step, and a metal-only change cannot keep ``netlist`` or ``logic``, which its function change breaks. No RTL patch is planned for equivalence and the testbench
      - medium
      - One configuration for each step (signoff/amf-spares.toml, signoff/amf-drill.toml). The drill keeps ports, clock tree, placement, base layers, pins, pin order, outline and the layers that it does not use, with nothing excepted. Its RTL and bench patches in eco/ are applied to a copy, which is synthesized for ``equiv`` and read by ``rtl``, ``bench`` and ``gatesim``
-     - sign-off runs ``spares-1``, ``spares-1r`` and ``drill-1``
+     - sign-off runs ``spares-1``, ``spares-1r``, ``release-4``, ``release-4r``, ``drill-1`` and ``drill-3``
    * - E5
      - Neighbouring nets that the router moves while it routes the tie nets, clock nets among them, fail every kept layer, and the clock report has 30 ps of margin left at ss
      - medium
      - The tie nets are routed with every released wire held as fixed special wiring, so the router cannot move one. Spares take only sites under which no released li1 or met1 wire runs, so every pin can be reached. ``nets_rerouted`` is held at 0 by a goal, and met3 to met5 are kept layers
-     - ``frozen`` and goals in ``spares-1`` and ``spares-1r``; the flow's clock report of both revisions
+     - ``frozen`` and goals in ``spares-1``, ``spares-1r``, ``release-4`` and ``release-4r``; the flow's clock report of both revisions
    * - E6
      - A held value built from cross-coupled spare gates is a loop, unscanned, that timing and equivalence cannot follow
      - medium
@@ -306,7 +306,7 @@ The plan's section on spare cells and late changes was reviewed from the require
      - The ID change needs spare outputs to drive spare inputs, but the list names only existing nets
      - low
      - A net that the list names and the layout lacks is made by the stage
-     - eco/id_revision/connections.txt, drill run ``drill-1``
+     - eco/id_revision/connections.txt, drill runs ``drill-1`` and ``drill-3``
    * - E9
      - A 9-bit pointer compare needs nine ``xor2``; at one for each cluster a fix reaches out about 310 um
      - low

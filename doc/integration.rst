@@ -256,12 +256,12 @@ Release 1.2 adds 128 clusters of spare gates to each revision, so that a late lo
 
 ``amf_<revision>_spares.csv`` among each revision's views lists every spare cell and tie cell with its cluster and its place in the layout (lower left corner, in um). Cells are named ``spare_<cluster>_<kind>_<n>``, tie cells ``spare_<cluster>_tie``, and tie nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Cluster numbers run from west to east in each revision, so the same number can lie beside different logic in the base and the reduced revision.
 
-A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster and a ``buf_4`` of the next (``make drill``; runs/drill-1.rst). Its first version left out the buffer and failed sign-off's slew limit on the net that a ``buf_1`` then drove 100 um, so check the drive of every net that a fix lengthens. The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
+A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster and a ``buf_4`` of the next (``make drill``; signed off by ``drill-3``, runs/drill-1.rst). Its first version left out the buffer and failed sign-off's slew limit on the net that a ``buf_1`` then drove 100 um, so check the drive of every net that a fix lengthens. The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
 
 Known limits
 ------------
 
-* Release 1.2 (layouts of commit 88eacc5, release 1.1 with spare cells) is signed off with ``--record`` in both revisions (``spares-1``, ``spares-1r``), but its release runs have not been made. Release 1.1 (layouts of commit 668af24) is signed off and released in both revisions (``signoff-8``, ``signoff-8r``, ``release-2``, ``release-3``, ``release-3r``), and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.1's unless they name release 1.2 or 1.0; release 1.2 keeps them within a picosecond and 0.02 mW (runs/spares-1.rst).
+* Release 1.2 (layouts of commit 88eacc5, release 1.1 with spare cells) is signed off and released in both revisions (``spares-1``, ``spares-1r``, ``release-4``, ``release-4r``). Release 1.1 (layouts of commit 668af24) is signed off and released in both revisions (``signoff-8``, ``signoff-8r``, ``release-2``, ``release-3``, ``release-3r``), and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.1's unless they name release 1.2 or 1.0; release 1.2 keeps them within a picosecond and 0.02 mW (runs/spares-1.rst).
 * The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
 * The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of commit 668af24 pass; a clone moved to another enable is refused).
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.

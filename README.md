@@ -8,9 +8,9 @@ The picture shows the base revision of release 1.1 (layouts of commit 668af24, d
 
 ## Status
 
-Release 1.2 adds 128 clusters of spare gates to both revisions of release 1.1, so that a late logic fix can be made in metal and vias alone (doc/plan.rst, section Spare cells and late changes). It is an ECO on the released databases of release 1.1 that moves, removes and resizes none of their cells and reroutes none of their nets; the frozen RTL (commit 3dde27c) and the synthesized netlist are unchanged. Its layouts are those of commit 88eacc5, built by the spare stage that `make spares` runs on release 1.1's layouts, whose GDS SHA-256 equal the release 1.1 record (`make release-1.1-check`). On them the whole runs `spares-1` (base) and `spares-1r` (reduced) of signoff/amf-spares.toml with `--record` printed SIGNOFF PASS amf-spares-base and SIGNOFF PASS amf-spares-reduced, with sign-off's `frozen` check passing against release 1.1 (runs/spares-1.rst). The metal-only drill, which changes the ID register's revision byte to 0x02 through the spares on a copy of the base revision, failed one check in its whole run `drill-1`: sign-off's slew limit at ss, at the three pins of a net that a `buf_1` now drove 100 um (0.519 ns against 0.5 ns). A spare `buf_4` now drives that net, the checks that the change could move pass again (`drill-2`, `--only`), and the whole run of the fixed drill is still to be made (runs/drill-1.rst).
+Release 1.2 adds 128 clusters of spare gates to both revisions of release 1.1, so that a late logic fix can be made in metal and vias alone (doc/plan.rst, section Spare cells and late changes). It is an ECO on the released databases of release 1.1 that moves, removes and resizes none of their cells and reroutes none of their nets; the frozen RTL (commit 3dde27c) and the synthesized netlist are unchanged. Its layouts are those of commit 88eacc5, built by the spare stage that `make spares` runs on release 1.1's layouts, whose GDS SHA-256 equal the release 1.1 record (`make release-1.1-check`). On them the whole runs `spares-1` (base) and `spares-1r` (reduced) of signoff/amf-spares.toml with `--record` printed SIGNOFF PASS amf-spares-base and SIGNOFF PASS amf-spares-reduced, with sign-off's `frozen` check passing against release 1.1, and so did the release runs `release-4` and `release-4r` with `--release`, every recorded figure equal (runs/spares-1.rst). The release runs came from one `make signoff SIGNOFF_FLAGS=--release DRILL_FLAGS=--record` in a clean clone of commit 250b589: it rebuilt release 1.1 and checked its GDS against the record, built release 1.2 (the same GDS SHA-256 as 88eacc5's) with its own checks and views and the drill, and ran the three sign-offs one at a time, in 15,583 s (4 h 20 min) on this 15-core machine. The metal-only drill, which changes the ID register's revision byte to 0x02 through the spares on a copy of the base revision, failed one check in its first whole run `drill-1`: sign-off's slew limit at ss, at the three pins of a net that a `buf_1` now drove 100 um (0.519 ns against 0.5 ns). A spare `buf_4` now drives that net, and the fixed drill's whole run `drill-3`, the last run of that command, printed SIGNOFF PASS amf-drill (runs/drill-1.rst).
 
-The release runs of release 1.2 (`--release`) and `make signoff` from a clean clone have not been run yet, so **release 1.2 is not yet released**. Release 1.1 (layouts of commit 668af24) stays **signed off and released in both revisions**, and its two missed power targets stay listed below.
+**Release 1.2 is signed off and released in both revisions**: its layouts are those of commit 88eacc5, released by `release-4` and `release-4r` at commit 250b589. Release 1.1 (layouts of commit 668af24) stays signed off and released in both revisions, and its two missed power targets stay listed below; release 1.2 carries them too.
 
 The table gives release 1.2's figures beside release 1.1's. Sign-off's figures come from `spares-1` and `spares-1r` (release 1.2) and from `signoff-8` and `signoff-8r` (release 1.1, the same figures as its release runs); the clock rows from the flow's clock report of the same layouts. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
@@ -45,7 +45,7 @@ The spares add 0.013 mW (base) and 0.020 mW (reduced) to the total power and 0.0
 
 Each revision gets 128 clusters of 16 spare gates (two `inv_2`, two `nand2_2`, two `nor2_2`, `a21oi_2`, `o21ai_2`, `a22oi_2`, `nand3_2`, two `mux2_2`, two `xor2_1`, `buf_4` and `buf_8`) and a tie cell whose two outputs tie every spare input. The sites cover every placed logic cell within 194 um and put more clusters where logic is dense, away from the channel mouths at the macro strip. Spares take only the sites of fill and decap cells that no released li1 or met1 wire crosses. The tie nets are routed on met1 and met2 with every wire of release 1.1 held in place, so met3 to met5 and every net of release 1.1 stay as released. Each revision's views list the spares (`amf_<revision>_spares.csv`), and doc/integration.rst, section Spare cells, tells how a fix is made. The plan's section was reviewed before the layout work (doc/design_review.rst, findings E1 to E10).
 
-The drill (`make drill`, eco/id_revision) applies an RTL and a bench patch to a copy, synthesizes it for the equivalence check, and moves 14 pins of one `nand2_2`, two `mux2_2`, one `buf_4` and two registers in the base revision's database. It routes the 11 touched nets on met1 and met2 with every other wire held, in under two minutes from the patched copy to the checked layout (124 s for the first version, synthesis included). Sign-off's `frozen` check keeps the base layers, placement, clock tree, ports and pins and met4, met5 and their vias; met3 and via2 lose one segment and via of a net that left its register. In `drill-1`, sign-off's `rtl` check proved the changed layout equal to the patched RTL, and every check but the slew limit passed.
+The drill (`make drill`, eco/id_revision) applies an RTL and a bench patch to a copy, synthesizes it for the equivalence check, and moves 14 pins of one `nand2_2`, two `mux2_2`, one `buf_4` and two registers in the base revision's database. It routes the 11 touched nets on met1 and met2 with every other wire held, in under two minutes from the patched copy to the checked layout (124 s for the first version, synthesis included). Sign-off's `frozen` check keeps the base layers, placement, clock tree, ports and pins and met4, met5 and their vias; met3 and via2 lose one segment and via of a net that left its register. In `drill-1`, sign-off's `rtl` check proved the changed layout equal to the patched RTL, and every check but the slew limit passed. The second version (a spare `buf_4` on that net) passed every check in `drill-3`, with `frozen` passing: no cell added, removed, resized or moved, 11 nets rerouted, met4, met5 and their vias unchanged. The drill is signed off, not released.
 
 ## Release 1.1
 
@@ -53,7 +53,7 @@ Release 1.1 changes only the clock network, its placement, buffering and routing
 
 Each revision also has timing models of the `shift` mode at the three corners, and `make scan-enable-report` times `scan_en`, which both signed-off modes hold constant, at the shift clock (doc/integration.rst, section Test mode and scan). The GDS is written without the time of writing, so a rebuild from the same DEF gives the same file (a second write of a base GDS gave the same SHA-256, runs/signoff-5.rst). The final DEFs of the clean clone of commit 668af24 equal those of the working checkout's run `power-1` byte for byte, and runs/signoff-8.rst records the SHA-256 of each release 1.1 GDS.
 
-Release 1.1's layouts are built at this commit by the same flow scripts as at commit 668af24: `make layouts` builds them, and `make release-1.1-check` compares their GDS with the SHA-256 of runs/release-1.1.sha256, which are the hashes that runs/signoff-8.rst records. In the working checkout that check passed at commit 3f8964c after both GDS files were written again; a rebuild from a clean clone at this commit has not been run yet. `make signoff-1.1` runs release 1.1's own checks, views and sign-off on them.
+Release 1.1's layouts are built at this commit by the same flow scripts as at commit 668af24: `make layouts` builds them, and `make release-1.1-check` compares their GDS with the SHA-256 of runs/release-1.1.sha256, which are the hashes that runs/signoff-8.rst records. In the working checkout that check passed at commit 3f8964c after both GDS files were written again, and in a clean clone of commit 250b589 `make signoff` rebuilt both layouts of release 1.1 and the check passed. `make signoff-1.1` runs release 1.1's own checks, views and sign-off on them.
 
 ## Release 1.0
 
@@ -102,14 +102,14 @@ Each stage writes a checkpoint under `build/amf/` (release 1.1), `build/amf12/` 
 
 ## Closed and open
 
-The figures in this README come from the layouts of commit 88eacc5 for release 1.2 (runs `spares-1`, `spares-1r` and the flow's clock report; the drill's from `drill-1` and `drill-2` on commits 9470a1b and 86720cb), of commit 668af24 for release 1.1 (runs `signoff-8`, `signoff-8r` and the flow's clock report; `release-3` and `release-3r` on the same layouts rebuilt at commit c2f0512 gave the same figures), and of commit 9ac50ba for release 1.0.
+The figures in this README come from the layouts of commit 88eacc5 for release 1.2 (runs `spares-1`, `spares-1r` and the flow's clock report; `release-4` and `release-4r` on the same layouts rebuilt at commit 250b589 gave the same figures; the drill's from `drill-1` on commit 9470a1b and from `drill-2` and `drill-3` on the layout of commit 86720cb, which commit 250b589 rebuilt byte for byte), of commit 668af24 for release 1.1 (runs `signoff-8`, `signoff-8r` and the flow's clock report; `release-3` and `release-3r` on the same layouts rebuilt at commit c2f0512 gave the same figures), and of commit 9ac50ba for release 1.0.
 
-Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, release 1.0 (`signoff-4`, `signoff-4r`, `release-1`, `release-1r`) and release 1.1 (`signoff-8`, `signoff-8r`, `release-2`, `release-3`, `release-3r`, and `make signoff` of that release end to end from a clean clone in 171 minutes). For release 1.2: the plan for spare cells and its review (doc/plan.rst, doc/design_review.rst E1 to E10), the check of release 1.1's rebuilt GDS against its record, the spare stage with the tie nets routed around held wiring, the whole runs with `--record` of both revisions on the layouts of one commit (`spares-1`, `spares-1r`, SIGNOFF PASS, `frozen` passing against release 1.1), the own checks and views of both revisions (pins 0 differences, scan shift 16 of 16 chains, four-state reset 26 of 26, timing models 0 beyond 15 ps, `scan_en` report passing at every corner, abstract 0 differences), and the spares lists in the views. The difference between sign-off's clock spread figure and the flow's clock report is traced (doc/integration.rst, section Clocks; runs/spares-1.rst). signoff/pending is empty, and the lock's testbench list is unchanged.
+Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run as an extra bench), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, release 1.0 (`signoff-4`, `signoff-4r`, `release-1`, `release-1r`) and release 1.1 (`signoff-8`, `signoff-8r`, `release-2`, `release-3`, `release-3r`, and `make signoff` of that release end to end from a clean clone in 171 minutes). For release 1.2: the plan for spare cells and its review (doc/plan.rst, doc/design_review.rst E1 to E10), the check of release 1.1's rebuilt GDS against its record, the spare stage with the tie nets routed around held wiring, the whole runs with `--record` of both revisions on the layouts of one commit (`spares-1`, `spares-1r`, SIGNOFF PASS, `frozen` passing against release 1.1), the own checks and views of both revisions (pins 0 differences, scan shift 16 of 16 chains, four-state reset 26 of 26, timing models 0 beyond 15 ps, `scan_en` report passing at every corner, abstract 0 differences), the spares lists in the views, the release runs of both revisions (`release-4`, `release-4r`, SIGNOFF PASS with 24 of 24 figures equal to the record), the metal-only drill (`drill-3`, SIGNOFF PASS), and `make signoff` of release 1.2 end to end from a clean clone in 15,583 s. The difference between sign-off's clock spread figure and the flow's clock report is traced (doc/integration.rst, section Clocks; runs/spares-1.rst). signoff/pending is empty, and the lock's testbench list is unchanged.
 
 Open:
 
-- The metal-only drill is not signed off. Its whole run `drill-1` failed sign-off's slew limit at three pins of the change; the fix (a spare `buf_4`) passed the checks that it could move in `drill-2`, but the fixed drill's whole run has not been made, and `make signoff` runs it without `--record`, so a recorded whole run must come first.
-- Release 1.2 is not released. Its `--release` runs of both revisions, and `make signoff` from a clean clone (release 1.1 rebuilt and checked, release 1.2 and the drill built, and sign-off on each of the three), have not been run, so that command's time and its reproduction of the records are not known yet.
+- The drill's whole run `drill-3` is the run that wrote its record, so no run has compared the drill with its record yet; `make signoff` without `DRILL_FLAGS` now does. Its first whole run, `drill-1`, failed sign-off's slew limit at three pins (runs/drill-1.rst).
+- In the clean clone, sign-off's `lock` check was not applicable, since the locked copies that it compares with are not beside the clone; the sign-off command's lock comparison passed in the working checkout on the same day (runs/spares-1.rst).
 - Release 1.1's clock network power, 19.53 mW in the base and 20.28 mW in the reduced revision at tt on the workload, is higher than release 1.0's 17.60 and 17.68 mW, and the total, 159.66 and 160.35 mW, higher than 158.74 and 158.68 mW: two of release 1.1's targets are missed. Four changes of the flow aimed at it (runs/power-1.rst). The kept one, `power-1`, puts the ECO's delay cells at the highest common point of the tree and takes them from cells of at most `clkbuf_4`'s energy (the reduced revision's clock network fell from 25.31 mW). Smaller leaf buffers (`power-2`) and clock buffers in place of plain ones behind the gates (`power-3`) saved under 0.5 mW more and broke the spread limit. Fewer clones with a slower leaf slew aim (`power-4`) met the power target in the reduced revision (17.47 mW) but spread the registers by 0.44 ns at ss. What is left above release 1.0 is the price of the short, even tree: about 180 more leaf buffers behind the cloned gates, the clones' own clock inputs, the inverter trunk's heavier inputs and the delay cells. Release 1.2 keeps these figures, with 0.013 mW more in the base.
 - The first whole run of release 1.1's flow, `signoff-5` on commit 8245b4a, failed sign-off's clock slew at tt and data slew at ss, and was ended. runs/signoff-5.rst records it with its fix.
 
