@@ -65,7 +65,7 @@ You need the tools that tools/README.rst lists, the sky130A kit in `$PDK_ROOT`, 
 
     make ci
 
-which runs sign-off's checks of the RTL and the bench, the flow through global placement with its checks, the equivalence check of that netlist against the RTL, sign-off's early check of the constraints and taps, and the floorplan and scan check. `.ci/run` calls it; it passed in a clean clone of commit 1c54b1f with an empty HOME in 29 minutes.
+which runs sign-off's checks of the RTL and the bench, the flow through global placement with its checks, the equivalence check of that netlist against the RTL, sign-off's early check of the constraints and taps, and the floorplan and scan check. `.ci/run` calls it; it passed in a clean clone of commit 287ec8f with an empty HOME in 33 minutes.
 
 | Target | What it does |
 |---|---|
