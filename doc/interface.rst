@@ -3,7 +3,7 @@ Itri-AMF interface
 
 Itri-AMF takes eight sample streams from the front end, stores them as 256-bit rows in an on-chip FIFO, writes the rows into a ring buffer in DDR over a 256-bit AXI4 manager port, and reads them back for three consumers on 256-bit AXI4-Stream outputs. You program it over a byte-wide register ring. This page gives everything that is seen at the ports and registers. The plan (doc/plan.rst) gives the floorplan, clocks and budgets.
 
-The top module is ``amf`` with one parameter, ``SEG_ENTRIES`` (trigger table entries, 8 to 24, default 16). All ports are active high unless the name ends in ``_n``.
+The top module is ``amf`` with one parameter, ``SEG_ENTRIES`` (trigger table entries, 8 to 24, default 8). All ports are active high unless the name ends in ``_n``.
 
 Ports
 -----
@@ -140,7 +140,7 @@ A frame that is addressed elsewhere, or whose done flag is already 1, passes unc
 Control registers
 ~~~~~~~~~~~~~~~~~
 
-Control registers live in the ``ring_clk`` domain and read back what was written, with unused bits as 0. Each write is sent to the core as described under Register transfer. The core takes ``RING_BASE``, ``RING_ROWS``, ``LANE_DELAY`` and the trigger lane at each start of acquisition, and the window counts at each trigger. The other fields act as soon as they reach the core.
+Control registers live in the ``ring_clk`` domain and read back what was written, with unused bits as 0. Each write is sent to the core as described under Register transfer. The core takes ``RING_BASE``, ``RING_ROWS``, ``LANE_DELAY`` and the trigger lane at each start of acquisition, and the window counts at each trigger, and DISP_SEQ, DISP_OFFSET, DISP_COLUMNS and DISP_ROWS at each DISP_START. The other fields act as soon as they reach the core.
 
 ======= ================= ======== ================================================================================================
 Address Name              Reset    Fields
@@ -151,7 +151,7 @@ Address Name              Reset    Fields
 0x03    TRIGGER           0x400    Bits 2:0 trigger lane. Bits 11:8 SKEW_LIMIT in words, 1 to 15 (0 is taken as 1)
 0x04    WATERMARK         256      Bits 8:0, FIFO fill level in rows above which the drain has priority, 16 to 448 (values outside are clamped)
 0x05    RING_BASE         0        Bits 31:9, byte address of the DDR ring, 512-byte aligned
-0x06    RING_ROWS         1024     Bits 23:4, ring size in rows, a multiple of 16, 64 or more (smaller values are taken as 64)
+0x06    RING_ROWS         1024     Bits 23:4, ring size in rows, a multiple of 16, 64 or more (smaller values are taken as 64). RING_BASE + 32 RING_ROWS must not exceed 2^32
 0x07    PRE_ROWS          0        Bits 15:0, rows before the trigger row in a window
 0x08    POST_ROWS         0        Bits 15:0, rows after the trigger row in a window
 0x09    READ_MASK         0        Bits 7:0 ``meas`` channel mask, bits 15:8 ``host`` channel mask. A reader with mask 0 is disabled
@@ -159,7 +159,7 @@ Address Name              Reset    Fields
 0x0B    FLUSH_TIMEOUT     256      Bits 15:0, ``clk`` cycles without a new complete row before a partial group is written (0 is taken as 1)
 0x0C    DISP_SEQ          0        Bits 7:0, sequence number of the trigger that the display span refers to
 0x0D    DISP_OFFSET       0        Bits 31:0, signed row offset of the span's first row from that trigger row
-0x0E    DISP_COLUMNS      0        Bits 15:0, columns in the span; 0 sends nothing
+0x0E    DISP_COLUMNS      0        Bits 15:0, columns in the span. 0 sends no column; a DISP_SEQ without an entry still gives the error record
 0x0F    DISP_ROWS         1        Bits 15:0, rows per column (0 is taken as 1)
 ======= ================= ======== ================================================================================================
 
@@ -171,7 +171,7 @@ Status registers are read only. A read returns a snapshot of the core's value ta
 ======= ================= ================================================================================================
 Address Name              Fields
 ======= ================= ================================================================================================
-0x10    STATUS            Bit 0 RUNNING. Bit 1 LANE_FAULT, bit 2 OVERFLOW, bit 3 TRIGGER_DROPPED, bit 4 DISP_ERROR, bit 6 AXI_ERROR (sticky until CLEAR, a start or a core reset). Bit 5 STOPPING. Bits 12:8 table entries in use
+0x10    STATUS            Bit 0 RUNNING, which is 1 from the moment the core takes a start, before the start word, until the stop. Bit 1 LANE_FAULT, bit 2 OVERFLOW, bit 3 TRIGGER_DROPPED, bit 4 DISP_ERROR, bit 6 AXI_ERROR (sticky until CLEAR, a start or a core reset). Bit 5 STOPPING. Bits 12:8 table entries in use
 0x11    WRITE_ROW         Rows of the current acquisition that are complete in the FIFO
 0x12    ACK_ROW           Rows of the current acquisition acknowledged in DDR
 0x13    OVERFLOW_ROWS     Words refused on every lane since the start (one count for each refused row index)
@@ -201,12 +201,12 @@ Row numbers are 32 bits wide. All comparisons between row numbers use their diff
 
 The latency from a word at the pins to its write into the FIFO is at most 4 ``clk`` cycles.
 
-A start is held while the previous acquisition is still stopping (STATUS.STOPPING). A start clears the sticky status bits, the counters and the trigger table.
+A start is held while the previous acquisition is still stopping or the decimator is busy. RUN written 0 while a start is held cancels the start, and nothing is cleared. A start clears the sticky status bits, the counters and the trigger table.
 
 Marks and triggers
 ~~~~~~~~~~~~~~~~~~
 
-``acq_mark[2i+s]`` is stored as bit 15 of sample s of lane i's word. A mark on a word of the trigger lane in a stored row records a trigger: a table entry with the row number, the marked sample (0 if both are marked), PRE_ROWS and POST_ROWS as they are then, and the next sequence number. Sequence numbers count recorded triggers modulo 256 from 0 after a core reset, and carry on across starts.
+``acq_mark[2i+s]`` is stored as bit 15 of sample s of lane i's word. A mark on a word of the trigger lane in a stored row records a trigger: a table entry with the row number, the marked sample (0 if both are marked), PRE_ROWS and POST_ROWS as they are then, and the next sequence number. A trigger is recorded when its row is complete. Sequence numbers count recorded triggers modulo 256 from 0 after a core reset, and carry on across starts.
 
 The table has ``SEG_ENTRIES`` entries. A trigger that finds every entry in use is dropped, counted in DROPPED_TRIGGERS and flagged in STATUS.TRIGGER_DROPPED. Triggers in one row of the trigger lane count once.
 
@@ -215,17 +215,17 @@ Overflow and lane faults
 
 The FIFO holds 512 rows. A row's place is taken from the first word of its index to arrive on any lane. If the FIFO has no free row then, the whole word index is refused: every lane drops its word of that index, OVERFLOW_ROWS counts one, and STATUS.OVERFLOW is set. Row numbers count stored rows only, so a refused index takes no row number.
 
-When the word indexes of two lanes differ by more than SKEW_LIMIT, STATUS.LANE_FAULT is set and acquisition stops as below.
+When the word indexes of two lanes differ by more than SKEW_LIMIT, STATUS.LANE_FAULT is set and acquisition stops as below. Indexes are compared as they stand in each cycle, so SKEW_LIMIT must also cover the words that a lane receives during its LANE_DELAY.
 
 Stop
 ~~~~
 
-Acquisition stops when the core sees RUN become 0 or when a lane fault occurs. The last complete row is then the highest row that every lane has written. Words beyond it are discarded. The drain writes the remaining rows up to it, as a shorter burst where the group is partial, and every open window and span is clamped to end at it. STATUS.STOPPING stays 1 until every row up to the last complete row is acknowledged and every table entry is closed. Words that arrive after the stop are not stored.
+Acquisition stops when the core sees RUN become 0 or when a lane fault occurs. The last complete row is then the highest row that every lane has written. Words beyond it are discarded. The drain writes the remaining rows up to it, as a shorter burst where the group is partial, and every open window and span is clamped to end at it. STATUS.STOPPING stays 1 until every row up to the last complete row is acknowledged, every table entry is closed and the decimator is free. Words that arrive after the stop are not stored.
 
 DDR writes
 ----------
 
-The drain writes rows in order, in bursts of 16 rows (512 bytes) at 512-byte aligned addresses, so that no burst crosses a 4 KB page or the ring's end. When no new row has become complete for FLUSH_TIMEOUT cycles, or at a stop, the drain writes the complete rows of an unfinished group as a shorter burst. The rest of that group follows later as another burst inside the same 512-byte block. Write bursts carry AWID 0 and complete in order, and each B response acknowledges its burst's rows (ACK_ROW).
+The drain writes rows in order, in bursts of 16 rows (512 bytes) at 512-byte aligned addresses, so that no burst crosses a 4 KB page or the ring's end. When no new row has become complete for FLUSH_TIMEOUT cycles, or at a stop, the drain writes the complete rows of an unfinished group as a shorter burst. The rest of that group follows later as another burst inside the same 512-byte block. Write bursts carry AWID 0 and complete in order, and each B response acknowledges its burst's rows (ACK_ROW). At most eight write bursts wait for their B response, so one row every two cycles is sustained only while each B comes within 232 cycles of its burst's last W beat.
 
 The AW for a slot is held while a read of the same slot is outstanding, so that a read never races the write that overwrites its slot. Row r is readable while its write has been acknowledged and no AW for row r + RING_ROWS has been issued.
 
@@ -265,7 +265,7 @@ A reader's mask (READ_MASK) selects channels. For each row of the window, the re
 Cut windows
 ~~~~~~~~~~~
 
-A reader ends a window early when its next row to request is no longer readable: overwritten (an AW for that row one lap later has been issued) or beyond the last complete row of a stopped acquisition. It sends all words of the rows it has requested, after every read already granted has returned, and sets CUT on the beat that carries ``tlast``. CUT is 0 on the window's other beats, since the cut is known only at the end. The beat with ``tlast`` then carries the last words, or has ``tkeep`` all zero if no word is left to send.
+A reader ends a window early when its next row to request is no longer readable: overwritten (an AW for that row one lap later has been issued) or beyond the last complete row of a stopped acquisition. Since rows compare modulo 2^32, a next row 2^31 - RING_ROWS or more rows after the rows that the drain has issued counts as overwritten. It sends all words of the rows it has requested, after every read already granted has returned, and sets CUT on the beat that carries ``tlast``. CUT is 0 on the window's other beats, since the cut is known only at the end. The beat with ``tlast`` then carries the last words, or has ``tkeep`` all zero if no word is left to send.
 
 Freeing entries
 ~~~~~~~~~~~~~~~
