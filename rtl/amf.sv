@@ -138,7 +138,6 @@ module amf #(
 
   // Acquisition, FIFO and registers
   logic ring_node_rst_n;
-  logic ring_rst_core_n;
 
   logic                       lane_clear;
   logic                       lane_capture;
@@ -192,13 +191,6 @@ module amf #(
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ring_node_rst_n)
-  );
-
-  amf_reset_sync u_ring_reset_core (
-    .clk       (clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_core_n)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -285,7 +277,7 @@ module amf #(
   amf_regs u_regs (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .ring_rst_n           (ring_rst_core_n),
+    .ring_rst_n           (ring_rst_n),
     .scan_en              (scan_en),
     .held_values          (held_values),
     .held_disp_start      (held_disp_start),

@@ -92,8 +92,13 @@ module amf_regs
   logic        raw_flush_timeout;
   logic        raw_disp_rows;
 
+  logic        ring_rst_sync_n;
+  logic        core_rst_sync_n;
+
   logic        status_ack_sync;
-  logic        status_update;
+  logic [1:0]  announce_left;
+  logic        status_idle;
+  logic        status_load;
   logic        status_clk;
 
   // Clamp a burst limit to 1..8
@@ -126,10 +131,26 @@ module amf_regs
     .sync_out (toggle_sync)
   );
 
+  // Both resets may assert at any moment. The handshakes use copies whose
+  // assertion is synchronized too, so that a reset only acts on them at a
+  // clock edge and never reaches a clock gate enable or an action flop
+  // between edges.
+  amf_sync u_ring_reset_sync (
+    .clk      (clk),
+    .async_in (ring_rst_n),
+    .sync_out (ring_rst_sync_n)
+  );
+
+  amf_sync u_core_reset_sync (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (core_rst_sync_n)
+  );
+
   // Follow the toggle without taking a transfer while either side is settling or the ring is in reset
-  assign tracking = !core_ready | !ring_rst_n;
+  assign tracking = !core_ready | !ring_rst_sync_n;
   assign capture = !tracking & !pending & (toggle_sync ^ toggle_seen);
-  assign commit = pending & (wait_left == 2'd1) & ring_rst_n;
+  assign commit = pending & (wait_left == 2'd1) & ring_rst_sync_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +162,7 @@ module amf_regs
       if (tracking || capture) begin
         toggle_seen <= toggle_sync;
       end
-      if (!ring_rst_n) begin
+      if (!ring_rst_sync_n) begin
         pending <= 1'b0;
       end else if (capture) begin
         pending <= 1'b1;
@@ -262,24 +283,40 @@ module amf_regs
     .sync_out (status_ack_sync)
   );
 
-  assign status_update = !(status_ack_sync ^ status_toggle);
+  assign status_idle = (status_ack_sync == status_toggle) & (announce_left == 2'd0);
+  assign status_load = status_idle & core_rst_sync_n & ring_rst_sync_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Announce a loaded set three cycles after loading it, unless the core reset
+  // has been seen by then. The sources clear as soon as the core reset asserts,
+  // and its synchronized copy can take until the third edge to fall, so a set
+  // that may hold cleared values is never announced. A core reset leaves the
+  // toggle as it is, and the ring reset, which also clears the ring's
+  // acknowledgement, starts both sides again at 0.
+  always_ff @(posedge clk) begin
+    if (!ring_rst_sync_n) begin
       status_toggle <= 1'b0;
-    end else if (status_update) begin
-      status_toggle <= !status_toggle;
+      announce_left <= 2'd0;
+    end else if (!core_rst_sync_n) begin
+      announce_left <= 2'd0;
+    end else if (status_load) begin
+      announce_left <= 2'd3;
+    end else if (announce_left != 2'd0) begin
+      announce_left <= announce_left - 2'd1;
+      if (announce_left == 2'd1) begin
+        status_toggle <= !status_toggle;
+      end
     end
   end
 
   amf_clock_gate u_status_gate (
     .clk       (clk),
-    .enable    (status_update),
+    .enable    (status_load),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
   );
 
-  // The status bus has no reset, so that a core reset cannot change it under a capture in the ring
+  // The status bus has no reset and loads only while the handshake is idle, so
+  // it holds still from its announcement until the ring has taken it
   always_ff @(posedge status_clk) begin
     status_flags <= {read_status.table_used, read_status.axi_error, acq_stopping,
                      read_status.disp_error, read_status.trigger_dropped, overflow, lane_fault,

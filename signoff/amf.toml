@@ -18,3 +18,10 @@ top = "amf_tb"
 files = ["tb/amf_model.sv", "tb/amf_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=display_restart"]
+
+# Status reads while the core is in reset, with the reset asserted at every
+# phase of the status handshake
+[[extra_bench]]
+top = "amf_status_reset_tb"
+files = ["tb/amf_status_reset_tb.sv"]
+timescale = "1ns/1ps"
