@@ -282,9 +282,11 @@ module amf_axi_port (
   assign b_done = b_valid_q;
 
   // Register R at the pins
+  // Take the data of every valid beat. It is used only with r_valid_q, and
+  // ready_q, which falls at the reset's assertion, stays off the gate's enable.
   amf_clock_gate u_r_gate (
     .clk       (clk),
-    .enable    (m_axi_rvalid && ready_q),
+    .enable    (m_axi_rvalid),
     .scan_en   (scan_en),
     .gated_clk (r_clk)
   );
