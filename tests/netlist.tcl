@@ -1,24 +1,31 @@
 # Netlist reading and scan tracing
 
-# Output pins of every cell, from a file of cell models
+# Output pins of every cell, from a file of cell models. Cells without
+# outputs (diodes, fill) get an empty list, so that they are known.
 proc read_outputs {models_file} {
   set outputs {}
   set stream [open $models_file]
   set module ""
+  set count 0
   while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*module\s+(\S+)} $line -> module]} continue
+    if {[regexp {^\s*module\s+(\w+)} $line -> module]} {
+      dict set outputs $module {}
+      continue
+    }
     if {$module ne "" && [regexp {^\s*output\s+(?:wire\s+|reg\s+)?(\w+)} $line -> pin]} {
       dict lappend outputs $module $pin
+      incr count
     }
   }
   close $stream
-  if {[dict size $outputs] == 0} { error "$models_file: no cell outputs" }
+  if {$count == 0} { error "$models_file: no cell outputs" }
   return $outputs
 }
 
 # Cells, pins, drivers and loads of a flat netlist, without fill, decap and
-# tap cells. Connections to a concatenation are left out, because only the
-# macros have them.
+# tap cells, with its output ports and its assigns (net -> assigned nets).
+# Only the macros connect to concatenations. Each bit of one is a load
+# (PIN[BIT]), because the cell models do not give a macro's outputs.
 proc read_netlist {netlist_file outputs} {
   set stream [open $netlist_file]
   set text [read $stream]
@@ -27,16 +34,27 @@ proc read_netlist {netlist_file outputs} {
   set loads {}
   set cell {}
   set pins {}
+  set output_ports {}
+  set assigns {}
   foreach statement [split $text ";"] {
     set statement [string trim $statement]
-    if {[regexp {^input\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> high low name]} {
-      if {$high eq ""} {
-        dict set driver $name [list port $name]
-      } else {
-        for {set bit $low} {$bit <= $high} {incr bit} {
-          dict set driver "$name\[$bit\]" [list port "$name\[$bit\]"]
+    if {[regexp {^(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> direction high low name]} {
+      set bits [list $name]
+      if {$high ne ""} {
+        set bits {}
+        for {set bit $low} {$bit <= $high} {incr bit} { lappend bits "$name\[$bit\]" }
+      }
+      foreach bit $bits {
+        if {$direction eq "input"} {
+          dict set driver $bit [list port $bit]
+        } else {
+          dict set output_ports $bit 1
         }
       }
+      continue
+    }
+    if {[regexp {^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$} $statement -> target source]} {
+      dict lappend assigns $source $target
       continue
     }
     if {![regexp {^(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> master name connections]} continue
@@ -52,8 +70,18 @@ proc read_netlist {netlist_file outputs} {
         dict lappend loads $net [list $name $pin]
       }
     }
+    if {[string first "\{" $connections] < 0} continue
+    foreach {- pin members} [regexp -all -inline {\.(\w+)\(\s*\{([^{}]*)\}\s*\)} $connections] {
+      set members [lmap member [split $members ","] { string trim $member }]
+      set bit [llength $members]
+      foreach net $members {
+        incr bit -1
+        dict set pins $name "$pin\[$bit\]" $net
+        if {![regexp {^\d*'[bh]} $net]} { dict lappend loads $net [list $name "$pin\[$bit\]"] }
+      }
+    }
   }
-  dict create driver $driver loads $loads cell $cell pins $pins
+  dict create driver $driver loads $loads cell $cell pins $pins outputs $output_ports assigns $assigns
 }
 
 # Cells that pass one input on, and those of them that invert it
@@ -147,7 +175,10 @@ proc reconnect {text instance pin net} {
   set start [lindex $place 0]
   set end [string first ";" $text $start]
   set statement [string range $text $start $end]
-  if {![regsub "\\.$pin\\(\[^()\]*\\)" $statement ".$pin\($net\)" statement]} {
+  # End an escaped net name with a space, and keep regsub off its backslash
+  if {[string index $net 0] eq "\\"} { append net " " }
+  set connection [string map {\\ \\\\ & \\&} ".$pin\($net\)"]
+  if {![regsub "\\.$pin\\(\[^()\]*\\)" $statement $connection statement]} {
     error "$instance has no pin $pin"
   }
   string replace $text $start $end $statement

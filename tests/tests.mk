@@ -6,7 +6,8 @@ CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
 CELL_OUTPUTS := $(CELL_MODELS)/sky130_fd_sc_hd__blackbox.v
 GATE_LEVEL := tests/models/kit_cells.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/$(MACRO).sv
 
-.PHONY: scan-sim scan-sim-bad xprop xprop-bad scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced
+.PHONY: scan-sim scan-sim-bad xprop xprop-bad scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced \
+	reset-reach reset-reach-bad reset-reach-reduced reset-reach-bad-reduced reset-reach-synth
 
 # Scan shift through every chain, against the lengths traced in the netlist
 scan-sim: $(SIM_NETLIST)
@@ -51,6 +52,29 @@ xprop-bad: $(SIM_NETLIST)
 	! $(call SIMULATE,reset_x_tb,$(GATE_LEVEL) $(SIM_BUILD)/untied_reset.v tests/reset_x_tb.sv) 2>&1 \
 	  | tee $(SIM_BUILD)/untied_reset_xprop.log
 
-# The same four on the reduced revision, in a folder of their own
-scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced:
+# Where each reset reaches as data. Only the reset pins of its own clock
+# domain, the first stages of two-flop synchronizers and the data inputs of
+# registers that the same reset holds may take it. The AXI READY outputs
+# must fall at the core reset's assertion, so they are named.
+reset-reach: $(SIM_NETLIST)
+	@mkdir -p $(SIM_BUILD)
+	tclsh tests/reset_reach.tcl $< $(CELL_OUTPUTS) ring_rst_n ring_clk 2>&1 | tee $(SIM_BUILD)/reset_reach_ring.log
+	tclsh tests/reset_reach.tcl $< $(CELL_OUTPUTS) rst_n clk m_axi_bready m_axi_rready 2>&1 \
+	  | tee $(SIM_BUILD)/reset_reach_core.log
+
+# The same on a copy whose commit clock gate takes the ring node's reset as
+# its enable, which must fail at that gate
+reset-reach-bad: $(SIM_NETLIST)
+	@mkdir -p $(SIM_BUILD)
+	tclsh tests/cases/ring_reset_as_data.tcl $< $(CELL_OUTPUTS) $(SIM_BUILD)/ring_reset_as_data.v
+	! tclsh tests/reset_reach.tcl $(SIM_BUILD)/ring_reset_as_data.v $(CELL_OUTPUTS) ring_rst_n ring_clk 2>&1 \
+	  | tee $(SIM_BUILD)/ring_reset_as_data.log
+	grep -Eq 'FAIL clk clock-gate enable: u_regs\.u_commit_gate\.' $(SIM_BUILD)/ring_reset_as_data.log
+
+# Reset reach of the synthesized netlist, which has no scan flip-flops yet
+reset-reach-synth: $(BUILD)/synth.v
+	$(MAKE) --no-print-directory SIM_NETLIST=$< SIM_BUILD=$(SIM_BUILD)/synth reset-reach
+
+# The same on the reduced revision, in a folder of their own
+scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced reset-reach-reduced reset-reach-bad-reduced:
 	$(MAKE) --no-print-directory SIM_NETLIST=$(BUILD)/reduced/final.v SIM_BUILD=$(SIM_BUILD)/reduced $(@:-reduced=)
