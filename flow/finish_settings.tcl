@@ -26,9 +26,12 @@ set tree_split_levels {0 1 2 3 4}
 set tree_rule clock_trunk
 set tree_layers met3:met5
 
-# Clock gates whose registers spread wider than this get clones
+# Clock gates whose registers spread wider than this get clones. Groups are
+# halved down to two registers, because eight registers of one lane's
+# south gate spread over 730 um needed an eight-level tree, and the tap's
+# other registers were delayed to match it.
 set clone_extent 400.0
-set clone_least 8
+set clone_least 2
 
 # Register groups evened out on the extracted wires: their tolerance, the
 # delay cells, and the most loads that clkbuf_4, clkbuf_8 and clkbuf_16 may
