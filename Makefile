@@ -13,11 +13,6 @@ MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RTL := rtl/amf_pkg.sv $(filter-out rtl/amf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The metal-only drill synthesizes its own patched copy of the RTL
-ifeq ($(ECO),drill)
-RTL := $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(RTL))
-endif
-
 include tools/tools.mk
 
 # Content sums: a stage is redone when the content of an input changes, not
@@ -158,58 +153,35 @@ equiv-final-bad: $(BUILD)/base/final.odb
 model:
 	models/run.sh
 
-# Sign-off of both revisions of release 1.1 from a clean checkout: the two
-# layouts side by side, the project's own checks of what the sign-off
-# command does not measure, the hand-off views, then the command on each
-# revision in turn. SIGNOFF_FLAGS takes --record or --release.
+# The layouts of both revisions, side by side, and the project's own checks
+# of what the sign-off command does not measure, with the hand-off views
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: layouts own-checks signoff-1.1 release-1.1-check spares spares-own-checks pictures-spares drill
+.PHONY: layouts own-checks spares spares-own-checks pictures-spares
 layouts:
 	$(MAKE) -j2 base reduced
 own-checks: layouts
 	$(MAKE) check-floorplan check-pins scan-sim xprop scan-sim-reduced xprop-reduced views
-signoff-1.1: own-checks
-	status=0; \
-	signoff run signoff/amf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/base || status=1; \
-	signoff run signoff/amf.toml -D variant=reduced -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/reduced || status=1; \
-	exit $$status
 
-# The layouts of release 1.1 against its record
-release-1.1-check: layouts
-	sha256sum -c runs/release-1.1.sha256
-
-# Release 1.2: spare clusters added to the layouts of release 1.1, with the
-# own checks and hand-off views, in a build folder of their own
-SPARES_BUILD := build/amf12
-spares: release-1.1-check
+# Spare clusters added to both layouts, with the own checks and hand-off
+# views, in a build folder of their own
+SPARES_BUILD := build/spares
+spares: layouts
 	$(MAKE) BUILD=$(SPARES_BUILD) ECO=spares layouts
 spares-own-checks: spares
 	$(MAKE) BUILD=$(SPARES_BUILD) ECO=spares SIM_BUILD=$(SPARES_BUILD)/scansim \
-	  check-pins scan-sim xprop scan-sim-reduced xprop-reduced views
+	  check-pins scan-sim xprop scan-sim-reduced xprop-reduced reset-reach reset-reach-reduced views
 pictures-spares: spares
 	$(MAKE) BUILD=$(SPARES_BUILD) ECO=spares spare-pictures
 
-# Metal-only drill on a copy of release 1.2's base revision: the patched RTL
-# synthesized for the equivalence check, and the spares connected in metal,
-# timed from the patched RTL to the clean database
-DRILL_BUILD := build/amfdrill
-drill: spares
-	start=$$(date +%s); \
-	$(MAKE) BUILD=$(DRILL_BUILD) ECO=drill synth base; \
-	echo "drill: $$(( $$(date +%s) - start )) s from the patched RTL to the checked layout"
-
-# Sign-off of release 1.2 and of the metal-only drill, one whole run at a
-# time, from the rebuilt layouts of release 1.1. SIGNOFF_FLAGS goes to the
-# runs of release 1.2; the drill is not released, and DRILL_FLAGS takes
-# --record for the run that writes its record.
-DRILL_FLAGS ?=
-signoff: spares-own-checks drill
+# Sign-off of both revisions from a clean checkout, one whole run at a time.
+# SIGNOFF_FLAGS takes --record or --release, in separate runs, since the
+# command refuses both together.
+signoff: spares-own-checks
 	status=0; \
 	signoff run signoff/amf-spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/spares-base || status=1; \
 	signoff run signoff/amf-spares.toml -D variant=reduced -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/spares-reduced || status=1; \
-	signoff run signoff/amf-drill.toml -j $(SIGNOFF_JOBS) $(DRILL_FLAGS) --out build/signoff/drill || status=1; \
 	exit $$status
 
 clean:

@@ -93,8 +93,8 @@ $(REDUCED)/placed.odb: $(call sums,flow/placed.tcl $(FLOW) $(REDUCED)/global.odb
 	BUILD=$(REDUCED) $(LAYOUT) flow/placed.tcl 2>&1 | tee $(REDUCED)/logs/placed.log
 $(eval $(call revision_stages,reduced,$(REDUCED)/placed.odb))
 
-else
-include flow/$(ECO).mk
+else ifeq ($(ECO),spares)
+include flow/spares.mk
 endif
 
 $(eval $(call revision_results,base))

@@ -6,11 +6,11 @@ patience = 3
 [vars]
 variant = "base"
 
-# Release 1.2: the released layouts of release 1.1 with spare clusters
+# The finished layouts with spare clusters
 [files]
 synth = "build/amf/synth.v"
-def = "build/amf12/$variant/final.def"
-gds = "build/amf12/$variant/final.gds"
+def = "build/spares/$variant/final.def"
+gds = "build/spares/$variant/final.gds"
 
 # The display restart run: design.json holds the maximum of twelve runs, so
 # it counts for coverage and mutants as an extra bench
@@ -20,7 +20,14 @@ files = ["tb/amf_model.sv", "tb/amf_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=display_restart"]
 
-# Everything of release 1.1 stays: the spares take only the sites of fill
+# Status reads while the core is in reset, with the reset asserted at every
+# phase of the status handshake
+[[extra_bench]]
+top = "amf_status_reset_tb"
+files = ["tb/amf_status_reset_tb.sv"]
+timescale = "1ns/1ps"
+
+# Everything of the finished layout stays: the spares take only the sites of fill
 # and decap cells, and their tie nets lie on met1 and met2
 [frozen]
 start = "build/amf/$variant/final.def"
@@ -42,7 +49,7 @@ figure = "cells_removed"
 max = 0
 
 # The two tie nets of each of the 128 clusters are the only nets that are
-# new or rerouted: one more would be a net of release 1.1
+# new or rerouted: one more would be a net of the finished layout
 [[goal]]
 figure = "nets_rerouted"
 max = 256
