@@ -68,3 +68,9 @@ SIM_THREADS ?= 4
 define SIMULATE
 $(PIN) poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) $(2) $(3)
 endef
+
+# Simulation of a bench on the RTL: SIMULATE_RTL TOP FILES DEFINES. Sources
+# without a timescale are taken at 1 ns / 1 ps.
+define SIMULATE_RTL
+$(PIN) poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps $(foreach name,$(3),+define+$(name)) --top $(1) $(2)
+endef
