@@ -102,10 +102,11 @@ check-floorplan-bad: $(BUILD)/placed.odb
 
 # Continuous integration: the flow through global placement, held to its
 # constraints, macros and supplies, to the floorplan and scan targets, and
-# proved equal to the RTL, and the reach of both resets in the synthesized
-# netlist
+# proved equal to the RTL, the status reads across a core reset with the
+# handshake probed, and the reach of both resets in the synthesized netlist
 ci: bench ci-place equiv early
 	CHECKPOINT=$(BUILD)/global.odb $(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_global.log
+	$(MAKE) --no-print-directory status-reset
 	$(MAKE) --no-print-directory reset-reach-synth
 	$(MAKE) --no-print-directory reset-reach-bad SIM_NETLIST=$(BUILD)/synth.v SIM_BUILD=$(SIM_BUILD)/synth
 ci-place: $(BUILD)/global.odb

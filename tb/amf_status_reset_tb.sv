@@ -377,8 +377,10 @@ module amf_status_reset_tb;
     @(posedge ring_clk);
     #(OFFSET_START_NS);
     repeat (trial) #(OFFSET_STEP_NS);
+`ifdef STATUS_HANDSHAKE_PROBE
     toggle_now = dut.u_regs.status_toggle === 1'b1;
     ack_now = dut.u_ring_node.status_ack === 1'b1;
+`endif
     state = 2 * toggle_now + ack_now;
     rst_n = 1'b0;
 
@@ -408,19 +410,26 @@ module amf_status_reset_tb;
       errors++;
       failed_trials = {failed_trials, $sformatf(" %0d", trial)};
     end
+`ifdef STATUS_HANDSHAKE_PROBE
     $display("trial %3d  offset %6.2f ns  toggle/ack %0d/%0d  snapshot %3d  reads%s  %s", trial, offset_ns, toggle_now,
              ack_now, snapshot, reads_text, verdict);
+`else
+    $display("trial %3d  offset %6.2f ns  snapshot %3d  reads%s  %s", trial, offset_ns, snapshot, reads_text, verdict);
+`endif
 
     // Let the core leave reset and take the control registers again
     ring_cycles(8);
     clk_cycles(20);
   endtask
 
-  // Measure the status handshake period out of reset
+  // Measure the status handshake period out of reset. The probes reach into
+  // the block, so they are compiled only where its hierarchy is kept: the
+  // mutant runs flatten it.
   realtime last_toggle_rise = 0;
   bit toggle_rise_seen = 1'b0;
   realtime handshake_period = 0;
 
+`ifdef STATUS_HANDSHAKE_PROBE
   always @(posedge dut.u_regs.status_toggle) begin
     if (toggle_rise_seen && $realtime - last_toggle_rise > handshake_period) begin
       handshake_period = $realtime - last_toggle_rise;
@@ -430,6 +439,7 @@ module amf_status_reset_tb;
   end
 
   always @(negedge rst_n) toggle_rise_seen = 1'b0;
+`endif
 
   // Stop a run that hangs
   initial begin
@@ -453,6 +463,7 @@ module amf_status_reset_tb;
 
     for (int trial = 0; trial < TRIALS; trial++) run_trial(trial);
 
+`ifdef STATUS_HANDSHAKE_PROBE
     // Report each handshake state
     $display("toggle ack  trials  failed");
     for (int state = 0; state < 4; state++) begin
@@ -461,12 +472,15 @@ module amf_status_reset_tb;
         error_note($sformatf("no trial asserted the reset in toggle/ack state %0d/%0d", state / 2, state % 2));
       end
     end
-    if (failed_trials != "") $display("failed trials:%s", failed_trials);
 
     // Check that the offsets span a whole handshake period
     $display("handshake period up to %0.1f ns, offsets span %0.1f ns", handshake_period,
              OFFSET_STEP_NS * (TRIALS - 1));
     if (OFFSET_STEP_NS * (TRIALS - 1) < handshake_period) error_note("the offsets do not span a handshake period");
+`else
+    $display("handshake states not probed, offsets span %0.1f ns", OFFSET_STEP_NS * (TRIALS - 1));
+`endif
+    if (failed_trials != "") $display("failed trials:%s", failed_trials);
     $display("%0d trials, %0d errors, simulated %0t ps", TRIALS, errors, $time);
 
     if (errors == 0) begin

@@ -7,7 +7,7 @@ CELL_OUTPUTS := $(CELL_MODELS)/sky130_fd_sc_hd__blackbox.v
 GATE_LEVEL := tests/models/kit_cells.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/$(MACRO).sv
 
 .PHONY: scan-sim scan-sim-bad xprop xprop-bad scan-sim-reduced scan-sim-bad-reduced xprop-reduced xprop-bad-reduced \
-	reset-reach reset-reach-bad reset-reach-reduced reset-reach-bad-reduced reset-reach-synth
+	reset-reach reset-reach-bad reset-reach-reduced reset-reach-bad-reduced reset-reach-synth status-reset
 
 # Scan shift through every chain, against the lengths traced in the netlist
 scan-sim: $(SIM_NETLIST)
@@ -51,6 +51,14 @@ xprop-bad: $(SIM_NETLIST)
 	tclsh tests/cases/untied_reset.tcl $< $(CELL_OUTPUTS) $(SIM_BUILD)/untied_reset.v
 	! $(call SIMULATE,reset_x_tb,$(GATE_LEVEL) $(SIM_BUILD)/untied_reset.v tests/reset_x_tb.sv) 2>&1 \
 	  | tee $(SIM_BUILD)/untied_reset_xprop.log
+
+# Status reads during a core reset, on the RTL, with the state of the status
+# handshake probed at each assertion: every state must be hit
+STATUS_RESET_FILES := $(RTL) tb/models/$(MACRO).sv tb/models/sky130_fd_sc_hd__sdlclkp_1.sv tb/amf_status_reset_tb.sv
+status-reset:
+	@mkdir -p $(SIM_BUILD)
+	$(call SIMULATE_RTL,amf_status_reset_tb,$(STATUS_RESET_FILES),STATUS_HANDSHAKE_PROBE) 2>&1 \
+	  | tee $(SIM_BUILD)/status_reset.log
 
 # Where each reset reaches as data. Only the reset pins of its own clock
 # domain, the first stages of two-flop synchronizers and the data inputs of
