@@ -156,6 +156,16 @@ Verification findings
      - medium
      - The decimator is busy until it has passed the span's last beat to the two output registers. A later DISP_START starts the next span, whose beats follow the held ones in order (Itri-AMF interface, section Display decimator)
      - bench ``display_restart``
+   * - F8
+     - Status read three times while ``rst_n`` is low, after an acquisition: in 50 of 128 phases of the status handshake every read returned 0. The core reset returned the status toggle to 0 and loaded the status bus with the cleared counters, and the ring node took it
+     - high
+     - The status bus loads only while the handshake is idle and both resets are out, and the toggle changes three cycles after the load unless the synchronized core reset has fallen by then. The toggle has no asynchronous reset. The core sees each reset through a two-flop synchronizer, assertion included
+     - ``make status-reset`` (128 offsets of the ``rst_n`` assertion across the handshake period, every toggle and acknowledgement state hit), also sign-off's extra bench ``amf_status_reset_tb``
+   * - F9
+     - ``ring_rst_n`` falling just before a ``clk`` edge in the cycle of a commit: the core's view of the ring reset fell at once, between edges, at the enable of the clock gate that loads the control set and at the D inputs of the DISP_START and CLEAR flops, so part of a transfer could be taken
+     - high
+     - The core sees the ring reset only through a plain two-flop synchronizer, so its assertion acts at a ``clk`` edge too, and no reset reaches a clock gate enable, the other domain or a register's data input except through such a synchronizer
+     - ``make reset-reach`` on the final netlists of both revisions, and ``reset-reach-bad`` (the commit gate's enable moved back to the ring reset synchronizer's output, which the check must refuse)
 
 Findings on the layout and its records
 --------------------------------------

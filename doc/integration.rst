@@ -3,12 +3,12 @@ Itri-AMF integration
 
 Itri-AMF is the acquisition memory front end of the oscilloscope chip. It sits between the front end on its north edge and the DDR controller on its south edge, sends three 256-bit streams east across the die and is programmed over the register ring on its west edge. It is one flat hard block, ``amf``, in sky130hd with eight SRAM macros, and runs at 83.3 MHz (12.0 ns) at ss_100C_1v60. Its ports, registers and behaviour are specified in the Itri-AMF interface document, and its floorplan and budgets in the Itri-AMF plan.
 
-The block comes in two revisions built from one frozen netlist. The base revision fills the planned outline. The reduced revision gives up the southern 4% of the height to the DDR controller, in case the controller's training sequencer for a second memory vendor is approved. Both have the same ports and the same function, and every pin except those on the south edge is at the same place.
+The block comes in two revisions built from one netlist. The base revision fills the planned outline. The reduced revision gives up the southern 4% of the height to the DDR controller, in case the controller's training sequencer for a second memory vendor is approved. Both have the same ports and the same function, and every pin except those on the south edge is at the same place.
 
 Views
 -----
 
-The hand-off views are those of release 1.2, the layouts of release 1.1 with spare cells. ``make spares-own-checks`` builds them for both revisions into ``build/amf12/<revision>/views/``, where ``<revision>`` is ``base`` or ``reduced``, and ``make views`` builds release 1.1's into ``build/amf/<revision>/views/``. The files are named alike in both.
+The hand-off views are those of release 1.3, the layouts with spare cells. ``make spares-own-checks`` builds them for both revisions into ``build/spares/<revision>/views/``, where ``<revision>`` is ``base`` or ``reduced``, and ``make views`` builds those of the same layouts without spares into ``build/amf/<revision>/views/``. The files are named alike in both.
 
 ============================================= =========================================================================================
 File                                          Contents
@@ -24,7 +24,7 @@ File                                          Contents
 ``amf_func.sdc``, ``amf_shift.sdc``           The block's constraints of the functional and the scan shift mode, each in one file
 ``amf_<revision>_scan.md``                    Scan chains and test protocol, traced from the final netlist
 ``amf_reduced_pins.rst``                      Every pin of the reduced revision against the base
-``amf_<revision>_spares.csv``                 Release 1.2 only: every spare cell and tie cell, with its cluster and place
+``amf_<revision>_spares.csv``                 Layouts with spares only: every spare cell and tie cell, with its cluster and place
 ============================================= =========================================================================================
 
 The build checks its own views. Every pin of the abstract must equal the final DEF's in name, layer and box. Each functional model must agree with the layout's own timing within 15 ps at eleven ports on the four edges, and each shift model at the scan inputs and outputs of chains 0 and 15, for setup, hold and clock-to-output. The scan enable report must find every scan multiplexer and clock gate reached from ``scan_en`` with positive slack. The pin report must find the kept pins in place and the south pins raised with the edge. ``make views-check-bad``, ``make scan-enable-report-bad`` and ``make pin-report-bad`` show each check refusing a damaged input.
@@ -35,8 +35,8 @@ Outline and pins
 =========== ===================== ====================================== ==============================
 Revision    Outline (um)          Utilization                            Run
 =========== ===================== ====================================== ==============================
-Base        4,798.26 x 1,604.80   43.6% (1.1: 43.4%)                     flow's script, commit 88eacc5
-Reduced     4,798.26 x 1,539.52   45.8% (1.1: 45.5%; at most 48%)        flow's script, commit 88eacc5
+Base        4,806.08 x 1,602.08   43.5% (1.2: 43.6%)                     flow's script, commit 51b17a5
+Reduced     4,806.08 x 1,536.80   45.6% (1.2: 45.8%; at most 48%)        flow's script, commit 51b17a5
 =========== ===================== ====================================== ==============================
 
 Signal pins on the north and south edges are met2 shapes of 0.14 x 0.49 um, and those on the east and west edges are met3 shapes of 0.8 x 0.3 um, each at the die's edge. The supply pins are the ends of the block's straps, 1.6 x 2.0 um on met4 on the north edge and 2.0 x 3.2 um on met5 on the east and west edges. Positions below are the centres of the pins, along the edge from the west end (north and south) or as depth below the north edge (east and west). They hold for both revisions.
@@ -48,8 +48,8 @@ Group               Pins   Layer   Span (um from west)
 =================== ====== ======= ====================
 ``acq_valid``       8      met2    452.4 to 3,376.2
 ``acq_data``        256    met2    457.9 to 3,438.7
-``acq_mark``        16     met2    454.3 to 3,379.9
-VDD, VSS            80, 80 met4    24.2 to 4,760.0
+``acq_mark``        16     met2    454.2 to 3,379.8
+VDD, VSS            81, 80 met4    24.2 to 4,789.8
 =================== ====== ======= ====================
 
 Each lane's valid, 32 data pins and two marks sit together, and each pair of lanes sits above the write channel that its two macros share, lanes 0 and 1 at the west end.
@@ -59,12 +59,12 @@ South edge, to the DDR controller:
 =================== ====== ======= ====================
 Group               Pins   Layer   Span (um from west)
 =================== ====== ======= ====================
-``m_axi_w*``        291    met2    2,566.6 to 2,833.4
-``m_axi_aw*``       49     met2    2,838.4 to 2,882.6
-``m_axi_b*``        6      met2    2,887.7 to 2,892.3
-``clk``, ``rst_n``  2      met2    2,897.3 and 2,898.2
-``m_axi_ar*``       49     met2    2,902.8 to 2,947.0
-``m_axi_r*``        263    met2    2,952.1 to 3,193.1
+``m_axi_w*``        291    met2    2,571.2 to 2,838.0
+``m_axi_aw*``       49     met2    2,843.0 to 2,887.2
+``m_axi_b*``        6      met2    2,892.2 to 2,896.8
+``clk``, ``rst_n``  2      met2    2,901.4 and 2,902.4
+``m_axi_ar*``       49     met2    2,907.0 to 2,951.1
+``m_axi_r*``        263    met2    2,956.2 to 3,197.2
 =================== ====== ======= ====================
 
 The south edge has no supply pin.
@@ -74,9 +74,9 @@ East edge, to the three consumers:
 =================== ====== ======= =====================
 Group               Pins   Layer   Depth (um from north)
 =================== ====== ======= =====================
-``meas_t*``         323    met3    105.1 to 543.0
-``host_t*``         323    met3    550.5 to 988.4
-``disp_t*``         323    met3    995.9 to 1,433.8
+``meas_t*``         323    met3    103.7 to 541.6
+``host_t*``         323    met3    549.1 to 987.0
+``disp_t*``         323    met3    994.5 to 1,432.4
 VDD, VSS            28, 28 met5    26.1 to 1,522.1
 =================== ====== ======= =====================
 
@@ -85,14 +85,14 @@ West edge, to the register ring and the tester:
 ======================================= ====== ======= =====================
 Group                                   Pins   Layer   Depth (um from north)
 ======================================= ====== ======= =====================
-``test_mode``                           1      met3    695.3
-``scan_out``                            16     met3    698.0 to 738.8
-``scan_in``                             16     met3    741.5 to 782.3
-``scan_en``                             1      met3    785.1
-``ring_rst_n``                          1      met3    793.9
-``ring_out_valid``, ``ring_out_data``   9      met3    796.6 to 818.4
-``ring_in_valid``, ``ring_in_data``     9      met3    821.1 to 842.9
-``ring_clk``                            1      met3    845.6
+``test_mode``                           1      met3    693.9
+``scan_out``                            16     met3    696.7 to 737.5
+``scan_in``                             16     met3    740.2 to 781.0
+``scan_en``                             1      met3    783.7
+``ring_rst_n``                          1      met3    792.5
+``ring_out_valid``, ``ring_out_data``   9      met3    795.3 to 817.0
+``ring_in_valid``, ``ring_in_data``     9      met3    819.7 to 841.5
+``ring_clk``                            1      met3    844.2
 VDD, VSS                                28, 28 met5    26.1 to 1,522.1
 ======================================= ====== ======= =====================
 
@@ -111,19 +111,19 @@ Clocks
 ============================================== ================ ================ ================
 Figure                                         ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ============================================== ================ ================ ================
-``clk`` mean insertion delay, base             4.10 ns          2.30 ns          1.55 ns
-``clk`` spread over all registers, base        0.27 ns          0.17 ns          0.14 ns
+``clk`` mean insertion delay, base             4.13 ns          2.33 ns          1.58 ns
+``clk`` spread over all registers, base        0.27 ns          0.17 ns          0.12 ns
 ``clk`` port registers from the mean, base     0.12 ns          0.08 ns          0.06 ns
-``clk`` mean insertion delay, reduced          4.21 ns          2.34 ns          1.58 ns
-``clk`` spread over all registers, reduced     0.27 ns          0.18 ns          0.13 ns
-``clk`` port registers from the mean, reduced  0.10 ns          0.07 ns          0.06 ns
-``ring_clk`` mean insertion delay, base        3.40 ns          1.88 ns          1.24 ns
-``ring_clk`` mean insertion delay, reduced     3.34 ns          1.84 ns          1.22 ns
+``clk`` mean insertion delay, reduced          4.12 ns          2.33 ns          1.58 ns
+``clk`` spread over all registers, reduced     0.29 ns          0.18 ns          0.13 ns
+``clk`` port registers from the mean, reduced  0.13 ns          0.08 ns          0.06 ns
+``ring_clk`` mean insertion delay, base        3.39 ns          1.87 ns          1.24 ns
+``ring_clk`` mean insertion delay, reduced     3.35 ns          1.85 ns          1.23 ns
 ============================================== ================ ================ ================
 
-The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of release 1.1 (commit 668af24; runs ``signoff-8`` and ``signoff-8r`` judged them). Release 1.0's tree took 7.67 ns at ss in the base and 7.35 ns in the reduced revision (runs/signoff-4.rst). The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). Itri-AMF plan, section Clock tree, derives the tree and its figures.
+The figures are the flow's clock report (``clocks.txt`` of each revision, extracted wires) on the layouts of release 1.3 with spares (commit 51b17a5; runs ``crossing-1`` and ``crossing-1r`` judged them). Release 1.0's tree took 7.67 ns at ss in the base and 7.35 ns in the reduced revision (runs/signoff-4.rst). The timing models carry the same insertion delay at each corner as their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``ring_clk``). Itri-AMF plan, section Clock tree, derives the tree and its figures.
 
-Sign-off reports a clock spread of its own (``clock_skew_ns``): for each clock, mode and corner, the latest minus the earliest arrival at a register clock pin, each arrival the midpoint of its early and late value, without the macros' clock pins and the clock gates, and then the largest of these. That is the flow's clock report's spread over all registers, with the same 16,361 ``clk`` registers, but sign-off extracts the parasitics itself. On the reduced revision of release 1.1 its figure is 0.320 ns at ss, set by ``u_drain.g_lane[5].south_q[29]`` in the read channel between macros 5 and 6 (4.362 ns) and ``u_meas.u_request.backlog[18]`` in the south band (4.043 ns). On the flow's extraction those two lie 0.222 ns apart: sign-off's puts the first 41 ps later and the second 56 ps earlier. The first shares its leaf buffer with one other register, behind a delay cell of the ECO, and without those two the figure would be 0.296 ns. In the base revision the figures are 0.260 ns (sign-off) and 0.269 ns (clock report). Sign-off sets no limit on this figure. The flow's limit of 0.30 ns at ss is judged on the flow's extraction, and on sign-off's the reduced revision is 0.020 ns over it. runs/spares-1.rst traces both figures.
+Sign-off reports a clock spread of its own (``clock_skew_ns``): for each clock, mode and corner, the latest minus the earliest arrival at a register clock pin, each arrival the midpoint of its early and late value, without the macros' clock pins and the clock gates, and then the largest of these. That is the flow's clock report's spread over all registers, but sign-off extracts the parasitics itself. On the reduced revision of release 1.3 its figure is 0.366 ns at ss (``crossing-1r``), against 0.292 ns in the flow's clock report; on release 1.2 the two were 0.317 and 0.269 ns, and runs/spares-1.rst traces that difference to two registers that sign-off's extraction moves apart. Sign-off sets no limit on this figure. The flow's limit of 0.30 ns at ss is judged on the flow's extraction, and on sign-off's the reduced revision of release 1.3 is 0.066 ns over it; that difference was not traced.
 
 The block's port budgets count from the mean clock arrival at its registers, not from its clock pin. Every register on a port path arrives within 300 ps of that mean at every corner. Balance the ``clk`` pin as a clock sink with its own insertion delay equal to the block's mean, so that the block's registers see each edge when the registers of the front end, the DDR controller and the consumers do. The same holds for ``ring_clk`` against the ring's neighbours. Because the insertion delay changes with the corner, balance it at every corner, and use the models' clock tree arcs of that corner. If you instead align the clock at the pin, every input loses the insertion delay from its hold margin, about 4 ns at ss.
 
@@ -169,7 +169,7 @@ Both SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), 
 Resets
 ------
 
-``rst_n`` resets the core and is also the reset of the AXI interface (ARESETn), shared with the DDR controller. Drive both from one net, so that a core reset clears both ends of every burst. ``ring_rst_n`` resets the register ring node. Both assert asynchronously and are released through a two-flop synchronizer in their own clock. Their release needs no timing from you. Every VALID and READY that the block drives is 0 from the assertion of ``rst_n`` until after its release, and every port may transfer in the first cycle after the block's reset ends. The minimum length of each reset, and what each does alone, are given in the Itri-AMF interface document, section Resets.
+``rst_n`` resets the core and is also the reset of the AXI interface (ARESETn), shared with the DDR controller. Drive both from one net, so that a core reset clears both ends of every burst. ``ring_rst_n`` resets the register ring node. Both assert asynchronously and are released through a two-flop synchronizer in their own clock. Their release needs no timing from you, and you may assert either at any moment against either clock: the register handshakes between the two clocks see each reset through a synchronizer whose assertion is also synchronized. Every VALID and READY that the block drives is 0 from the assertion of ``rst_n`` until after its release, and every port may transfer in the first cycle after the block's reset ends. The minimum length of each reset, and what each does alone, are given in the Itri-AMF interface document, section Resets.
 
 In test mode (``test_mode`` at 1) the synchronizers pass the reset pins straight through to the flip-flops.
 
@@ -208,19 +208,19 @@ Port            Shift              Capture            Functional
 ``ring_clk``    25 MHz             pulse              25 MHz
 =============== ================== ================== ==================
 
-Hold both resets inactive while the chains shift, because with ``test_mode`` at 1 an asserted reset clears the flip-flops directly. ``scan_en`` is also the test enable of every clock gate, and every flip-flop shifts. Read a chain's last captured bit once ``scan_en`` is 1 again, before the first shift edge, because ``scan_out`` is 0 while ``scan_en`` is 0. The bit appears at ``scan_out`` at most 1.58 ns after ``scan_en`` rises at the block's pin (2.36 ns in the reduced revision), at ss. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
+Hold both resets inactive while the chains shift, because with ``test_mode`` at 1 an asserted reset clears the flip-flops directly. ``scan_en`` is also the test enable of every clock gate, and every flip-flop shifts. Read a chain's last captured bit once ``scan_en`` is 1 again, before the first shift edge, because ``scan_out`` is 0 while ``scan_en`` is 0. The bit appears at ``scan_out`` at most 1.57 ns after ``scan_en`` rises at the block's pin (1.56 ns in the reduced revision), at ss. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
 
-Neither signed-off mode times ``scan_en``, because each holds it constant. ``make scan-enable-report`` times it on its own, on the routed layout with extracted parasitics at each corner, at the 40 ns shift clocks of ``amf_shift.sdc`` with ``scan_en`` free. It times every path from the pin to the scan multiplexer of each flip-flop and to the test enable of each clock gate, against the budget of the ``scan_*`` ports on ``clk`` (4.8 ns, and 0 ns at least), and against the same budget on ``ring_clk`` for chain 15 and the ring's two clock gates. It fails on a negative slack, and when ``scan_en`` does not reach every one of those pins. The figures below come from release 1.1 (commit 668af24).
+Neither signed-off mode times ``scan_en``, because each holds it constant. ``make scan-enable-report`` times it on its own, on the routed layout with extracted parasitics at each corner, at the 40 ns shift clocks of ``amf_shift.sdc`` with ``scan_en`` free. It times every path from the pin to the scan multiplexer of each flip-flop and to the test enable of each clock gate, against the budget of the ``scan_*`` ports on ``clk`` (4.8 ns, and 0 ns at least), and against the same budget on ``ring_clk`` for chain 15 and the ring's two clock gates. It fails on a negative slack, and when ``scan_en`` does not reach every one of those pins. The figures below come from release 1.3's layouts with spares (commit 51b17a5).
 
 ======================================= ============== ============== ==============
 Figure                                  ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ======================================= ============== ============== ==============
-Latest arrival from the pin, base       8.23 ns        4.67 ns        3.18 ns
-Worst setup slack, base                 25.03 ns       29.34 ns       31.12 ns
-Worst hold slack, base                  3.85 ns        2.20 ns        1.47 ns
-Latest arrival from the pin, reduced    7.75 ns        4.42 ns        3.02 ns
-Worst setup slack, reduced              24.83 ns       29.24 ns       31.05 ns
-Worst hold slack, reduced               5.22 ns        2.89 ns        1.93 ns
+Latest arrival from the pin, base       8.17 ns        4.60 ns        3.10 ns
+Worst setup slack, base                 25.29 ns       29.47 ns       31.19 ns
+Worst hold slack, base                  3.58 ns        2.02 ns        1.36 ns
+Latest arrival from the pin, reduced    9.81 ns        5.53 ns        3.75 ns
+Worst setup slack, reduced              23.98 ns       28.73 ns       30.74 ns
+Worst hold slack, reduced               1.77 ns        1.02 ns        0.67 ns
 ======================================= ============== ============== ==============
 
 The worst setup slack lies at a clock gate at every corner, because a gate takes its clock above the leaf tree that it drives, well before the registers do. From these figures the tester must hold ``scan_en`` stable over the window below around every shift edge and the capture edge. The times are taken at the block's ``scan_en`` pin and count from the clock edge at the block's registers (their mean arrival), as the port budgets do, and they include the uncertainty and the derates.
@@ -228,13 +228,13 @@ The worst setup slack lies at a clock gate at every corner, because a gate takes
 ============ ========== ================================== ==================================
 Clock        Revision   Stable from, before the edge (ss)  Stable until, before the edge (ff)
 ============ ========== ================================== ==================================
-``clk``      base       10.17 ns                           1.47 ns
-``clk``      reduced    10.37 ns                           1.93 ns
-``ring_clk`` base       9.56 ns                            2.17 ns
-``ring_clk`` reduced    9.90 ns                            2.37 ns
+``clk``      base       9.91 ns                            1.36 ns
+``clk``      reduced    11.22 ns                           0.67 ns
+``ring_clk`` base       9.56 ns                            1.46 ns
+``ring_clk`` reduced    9.98 ns                            2.25 ns
 ============ ========== ================================== ==================================
 
-``scan_en`` therefore needs no hold time after an edge, and may change as early as 1.47 ns before a ``clk`` edge. For either revision, change it after the last shift edge and at least 10.37 ns before the capture edge, and after the capture edge and at least 10.37 ns before the first shift edge. If the tester drives both clocks in phase, the ``clk`` figures cover ``ring_clk`` as well. The report times the 40 ns shift period only, so a capture edge that comes sooner after the last shift edge must still leave those 10.37 ns. At the chip's own pins, the window moves by the delay from the chip's ``scan_en`` pin to the block's and by the chip's clock insertion delay to the block.
+``scan_en`` therefore needs no hold time after an edge, and may change as early as 0.67 ns before a ``clk`` edge. For either revision, change it after the last shift edge and at least 11.22 ns before the capture edge, and after the capture edge and at least 11.22 ns before the first shift edge. If the tester drives both clocks in phase, the ``clk`` figures cover ``ring_clk`` as well. The report times the 40 ns shift period only, so a capture edge that comes sooner after the last shift edge must still leave those 11.22 ns. At the chip's own pins, the window moves by the delay from the chip's ``scan_en`` pin to the block's and by the chip's clock insertion delay to the block.
 
 The reduced revision
 --------------------
@@ -247,24 +247,24 @@ To change revisions in the chip, swap the GDS, LEF, netlists, SPEF and models, a
 
 The reduced revision's die starts 65.28 um above the origin of its GDS, which is the design's origin. Its abstract counts from the die's lower left corner and gives the offset in its FOREIGN statement (``FOREIGN amf 0 -65.28``). If your tools do not apply a FOREIGN offset, place the GDS cell 65.28 um below the macro's origin.
 
-The reduced revision's whole sign-off run of release 1.1 is ``signoff-8r``, on the layouts of commit 668af24, and its release run ``release-3r``; the README gives its figures and verdict. Release 1.0's were ``signoff-4r`` and ``release-1r``.
+The reduced revision's whole sign-off run of release 1.3 is ``crossing-1r``, on the layouts of commit 51b17a5; the README gives its figures and verdict. Release 1.2's were ``spares-1r`` and ``release-4r``, release 1.1's ``signoff-8r`` and ``release-3r``, and release 1.0's ``signoff-4r`` and ``release-1r``.
 
 Spare cells
 -----------
 
-Release 1.2 adds 128 clusters of spare gates to each revision, so that a late logic fix can be made in metal and vias alone. Each cluster holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an ``a22oi_2``, a ``nand3_2``, two ``mux2_2``, two ``xor2_1``, a ``buf_4`` and a ``buf_8``, with a ``conb_1`` whose two outputs tie every spare input. Spare outputs are unconnected. The clusters lie within about 194 um of every logic cell, and more of them in the east region and the south band, where most logic is. Itri-AMF plan, section Spare cells and late changes, gives the mix, the number and the sites.
+Releases 1.2 and 1.3 carry 128 clusters of spare gates in each revision, so that a late logic fix can be made in metal and vias alone. Each cluster holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, an ``a22oi_2``, a ``nand3_2``, two ``mux2_2``, two ``xor2_1``, a ``buf_4`` and a ``buf_8``, with a ``conb_1`` whose two outputs tie every spare input. Spare outputs are unconnected. The clusters lie within about 194 um of every logic cell, and more of them in the east region and the south band, where most logic is. Itri-AMF plan, section Spare cells and late changes, gives the mix, the number and the sites.
 
 ``amf_<revision>_spares.csv`` among each revision's views lists every spare cell and tie cell with its cluster and its place in the layout (lower left corner, in um). Cells are named ``spare_<cluster>_<kind>_<n>``, tie cells ``spare_<cluster>_tie``, and tie nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Cluster numbers run from west to east in each revision, so the same number can lie beside different logic in the base and the reduced revision.
 
-A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster and a ``buf_4`` of the next (``make drill``; signed off by ``drill-3``, runs/drill-1.rst). Its first version left out the buffer and failed sign-off's slew limit on the net that a ``buf_1`` then drove 100 um, so check the drive of every net that a fix lengthens. The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
+A fix is a list of connections, one line for each pin that moves (instance, pin, new net), which ``flow/spare_connect.tcl`` makes on the released database. It routes the nets that lost or gained a pin on met1 and met2 with every other wire of the layout held in place, so the base layers, met4, met5 and their vias stay as they are. eco/id_revision holds a worked example, which changes the ID register's revision byte from 0x01 to 0x02 with one ``nand2_2`` and two ``mux2_2`` of one cluster and a ``buf_4`` of the next (``make drill`` at commit 0c54208, on release 1.2; signed off by ``drill-3``, runs/drill-1.rst). Its first version left out the buffer and failed sign-off's slew limit on the net that a ``buf_1`` then drove 100 um, so check the drive of every net that a fix lengthens. The spare cells hold no flip-flop, so a fix that needs a new register or a held value needs new base layers.
 
 Known limits
 ------------
 
-* Release 1.2 (layouts of commit 88eacc5, release 1.1 with spare cells) is signed off and released in both revisions (``spares-1``, ``spares-1r``, ``release-4``, ``release-4r``). Release 1.1 (layouts of commit 668af24) is signed off and released in both revisions (``signoff-8``, ``signoff-8r``, ``release-2``, ``release-3``, ``release-3r``), and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.1's unless they name release 1.2 or 1.0; release 1.2 keeps them within a picosecond and 0.02 mW (runs/spares-1.rst).
-* The clock network takes 19.5 mW (base) and 20.3 mW (reduced) at tt on the workload, more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
-* The clock network holds 129 (base) and 126 (reduced) clones of the 85 clock gates, and 165 and 332 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of commit 668af24 pass; a clone moved to another enable is refused).
+* Release 1.3 (layouts of commit 51b17a5, with spare cells) mends the register crossing. Its reduced revision is signed off (``crossing-1r``); its base revision's whole run had not ended when these notes were written, and neither revision has a release run. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) are signed off and released in both revisions with the faults that release 1.3 mends, and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.3's unless they name another release.
+* The clock network takes 19.4 mW at tt on the workload in the reduced revision of release 1.3 (19.5 and 20.3 mW in release 1.2's base and reduced revision), more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
+* The clock network holds 126 (base) and 123 (reduced) clones of the 85 clock gates, and 186 and 340 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of release 1.3 pass with 17,180 registers paired, on the layouts without spares; a clone moved to another enable was refused on release 1.1's).
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
 * The timing models leave out ``scan_en``, which both modes hold constant. Its window stands under Test mode and scan, from a report of its own rather than from sign-off.
 * The functional models agree with the layout within 15 ps at the eleven ports that their check reads, and the shift models at the scan inputs and outputs of chains 0 and 15. Other ports are written by the same command from the same session but are not compared one by one.
-* The display restart case is checked by an extra bench run, which sign-off counts for coverage and mutants but not in its bench check.
+* The display restart case and the status reads across a core reset are checked by extra bench runs, which sign-off counts for coverage and mutants but not in its bench check. ``make status-reset`` runs the second with the handshake probes that show every state of the status handshake hit.

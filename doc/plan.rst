@@ -44,7 +44,7 @@ Uncertainty is 0.36 ns for setup and 0.05 ns for hold in both modes. Timing is s
 
 The only crossings are between ``clk`` and ``ring_clk``: the held control bus with its toggle, the status snapshot handshake and the reload of control values, inside ``amf_ring_node`` and ``amf_regs``. Every crossing goes through ``amf_sync`` or is data held stable under a synchronized qualifier, and its delay is bounded at 12 ns in the constraints.
 
-Both resets assert asynchronously and release through ``amf_reset_sync``. ``rst_n`` is also the AXI interface reset, shared with the DDR controller, so a core reset clears both ends of every burst. Every VALID and READY that the block drives comes from a flop that is 0 in reset. The behaviour of each reset alone is given in doc/interface.rst.
+Both resets assert asynchronously and release through ``amf_reset_sync``. The register handshakes in ``amf_regs`` see each reset through ``amf_sync`` instead, so that its assertion also acts at a ``clk`` edge. Neither reset reaches a clock gate enable, a register of the other domain or a register's data input except through such a synchronizer, which ``make reset-reach`` checks on the netlists. ``rst_n`` is also the AXI interface reset, shared with the DDR controller, so a core reset clears both ends of every burst. Every VALID and READY that the block drives comes from a flop that is 0 in reset. The behaviour of each reset alone is given in doc/interface.rst.
 
 Every flop is a scan flop. There are 16 chains: 15 in the ``clk`` domain and one of its own for the ``ring_clk`` domain, so no chain crosses clocks, and no chain ends on a synchronizer's first stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``amf_clock_gate``, with the test enable on ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are 1, and the tester drives both clocks at 25 MHz. With ``test_mode`` at 1 the reset synchronizers pass the reset pin straight through.
 
@@ -116,7 +116,7 @@ Tap to ungated registers                                0.0 to 0.9 ns  Up to thr
 Every tap was padded to the one over the skid gate's tree, so 145 delay cells went into the other taps and the mean came to 7.67 ns. Release 1.1 takes the delay out at its three sources.
 
 - Trunk. A ``clkbuf_16`` at ss with a 0.3 ns input edge takes 0.42 ns into 0.1 pF and 0.53 ns into 0.2 pF, and a ``clkinv_16`` 0.23 and 0.30 ns (the kit's ss Liberty). The inverter's input is five times heavier, 38 fF, which its parent drives in the same wire. With an inverter for each child and no repeater, the taps' inputs come at 2.2 to 2.4 ns at ss on the placement's estimate, against 3.7 ns in release 1.0.
-- Clock gates. A gate whose registers lie more than 400 um apart is cloned, with the same clock, enable and test enable, one clone at the centre of each group of its registers, down to groups of eight. The skid gate's 321 registers then hang on clones of two levels or less.
+- Clock gates. A gate whose registers lie more than 400 um apart is cloned, with the same clock, enable and test enable, one clone at the centre of each group of its registers, down to groups of two. The skid gate's 321 registers then hang on clones of two levels or less. Groups of a few registers far apart would otherwise need a deep, slow tree that sets the latest tap.
 - Delay stages. After the leaf trees are built, the tap with the latest registers is fed straight from its branch and loses its delay stage, and so on until the latest tap has none. Every other tap keeps a stage sized to that arrival, at the clock tree stage, after global routing and on the extracted wires.
 - Register groups. The tree builder balances gated trees of different depth only coarsely, and the routed wires move them against its estimate, so on the extracted wires the groups of registers that come early against the latest group get a delay cell: ahead of the highest clock gate or tree buffer below which every group is early, or else ahead of the group's own buffer. The delay cells are clock delay buffers and clock buffers up to ``clkbuf_4``, which take at most a quarter of the energy of a ``clkbuf_16`` at an edge.
 
@@ -131,11 +131,13 @@ Port registers from the mean, base / reduced  0.12 / 0.10 ns  0.08 / 0.07 ns  0.
 ``ring_clk`` mean insertion, base / reduced   3.40 / 3.34 ns  1.88 / 1.84 ns  1.24 / 1.22 ns  None
 ============================================  ==============  ==============  ==============  =================================================================================
 
+On release 1.3's layouts with spares (commit 51b17a5), whose register block changed, the same report gives a mean insertion of 4.13 / 4.12 ns at ss, a spread of 0.27 / 0.29 ns at ss and 0.12 / 0.13 ns at ff, and port registers within 0.12 / 0.13 ns of the mean, base / reduced (doc/integration.rst, section Clocks).
+
 Setup and hold gain from the shorter tree. The 5% derate on each side applies to the part of the tree that two registers do not share, which runs from the centre down for registers under different halves of the core. That part was about 7.2 ns at ss and 2.4 ns at ff in release 1.0, and cost 0.72 ns of setup and 0.24 ns of hold there. In release 1.1 it is about 4 ns at ss and 1.5 ns at ff, which costs 0.4 ns and 0.15 ns. The reduced revision's worst setup path in release 1.0 ran from ``disp_tready`` into the skid gate, whose clock arrived 3.4 ns ahead of the mean. The input's budget counts from the mean, so the gate lost those 3.4 ns. After cloning, the gate's clock comes about 1 ns ahead of the mean. Hold is repaired at ss, tt and ff with ``scan_en`` free after the taps are evened out, again after global routing, and in the ECO after its own tuning.
 
 The clock network's power at tt was expected to fall with the delay stages and deep gated trees that the new tree leaves out, but it rose from 17.7 to 25.3 mW in the reduced revision of commit afc2010 (run ``signoff-7r``), whose ECO put a delay cell, mostly a ``clkbuf_16``, ahead of each of 1,005 early leaf buffers. With the delay cells higher in the tree and of less energy (commit 668af24), the clock network takes 19.53 mW in the base and 20.28 mW in the reduced revision (runs ``signoff-8`` and ``signoff-8r``, runs/signoff-8.rst). That is still more than release 1.0's 17.6 and 17.7 mW: the clones split the gated register groups into more, smaller trees (183 more leaf buffers in the base), the clones' gates switch at the full clock rate at their clock inputs, the inverters of the trunk load their parents five times more than buffers do, and the delay cells add 0.5 to 0.9 mW. Two further changes, smaller leaf buffers and clock buffers in place of plain ones behind the gates, each saved under 0.5 mW and broke the spread limit, and were withdrawn (runs ``power-2`` and ``power-3``). A fourth, clones only over 600 um and a tree builder's slew aim of 0.20 ns, brought the reduced revision to 17.5 mW but its register groups to a spread of 0.44 ns at ss (run ``power-4``). The even and short tree is therefore bought with about 2 to 3 mW of clock power, and the power target stays missed. The flow's clock report gives the figures of the table above on every layout, and fails if the mean at ss exceeds 4.5 ns, the spread exceeds 0.30 ns at ss or the release 1.0 figure at ff, or a port register of either clock lies more than 0.30 ns from its clock's mean.
 
-``ring_clk`` comes in on the west edge, 845.6 um below the north edge. The placer puts the ring node near x = 3,100 um, beside the core registers and the FIFO control that its control bus and status snapshots connect to, and not in the west end. The ring clock's tree therefore runs about 2.9 mm east before it reaches its 730 registers, which takes 1.5 ns at ss in three ``clkbuf_16`` stages, and the tree builder then adds up to five levels including the ring's two clock gates. Its mean insertion, 3.40 ns at ss in the base (3.58 ns in release 1.0), costs nothing against the 40 ns period. Its port budgets count from its own mean, and its crossings to ``clk`` are bounded with the latency ignored. It is left as it is.
+``ring_clk`` comes in on the west edge, 844.2 um below the north edge. The placer puts the ring node near x = 3,100 um, beside the core registers and the FIFO control that its control bus and status snapshots connect to, and not in the west end. The ring clock's tree therefore runs about 2.9 mm east before it reaches its 730 registers, which takes 1.5 ns at ss in three ``clkbuf_16`` stages, and the tree builder then adds up to five levels including the ring's two clock gates. Its mean insertion, 3.40 ns at ss in the base (3.58 ns in release 1.0), costs nothing against the 40 ns period. Its port budgets count from its own mean, and its crossings to ``clk`` are bounded with the latency ignored. It is left as it is.
 
 A plain tree from the pin would not meet the 300 ps bound. From a root at 2,893 um on the south edge, the south port registers are about 0.3 mm of clock route away and the north and east ones 1.8 to 3.7 mm, and at about 0.48 ns/mm at ss the arrivals would spread by about 1.6 ns.
 
@@ -179,7 +181,7 @@ The reduced revision is placed and routed from the base's scan-inserted netlist,
 Spare cells and late changes
 ----------------------------
 
-Once a chip's base layers are made, a logic fix in this block can go in only through metal and vias. Release 1.2 therefore carries spare gates in both revisions, added to the routed layouts of release 1.1 as an ECO that moves no cell of 1.1. The flow that connects them has been run once, on a copy of the base revision, to change the revision byte of the ID register.
+Once a chip's base layers are made, a logic fix in this block can go in only through metal and vias. Both revisions therefore carry spare gates, added to the finished routed layouts as an ECO that moves none of their cells. Release 1.2 added them to the layouts of release 1.1, and release 1.3 adds them to its own. The flow that connects them has been run once, on a copy of release 1.2's base revision, to change the revision byte of the ID register.
 
 Cluster mix
 ~~~~~~~~~~~
@@ -205,7 +207,7 @@ Cell            Count  Typical use in a fix
 
 A cluster is 51.06 um of row and 138.9 um2, with a plain ``fill_1`` on each side of the tie cell. Its 35 spare inputs are tied alternately to the tie cell's low and high outputs, so no tie net carries more than 18 pins. Spare outputs are left unloaded.
 
-The clusters hold no flip-flop. A spare register needs a clock. On a clock net of release 1.1 it would change that net and the clock tree, which the change keeps, and with its clock pin tied it would be an unclocked register that sign-off's ``constrained`` check refuses. It would also be a flip-flop outside the 16 scan chains that doc/integration.rst and the scan description list. Gates wired into a loop are no substitute, because the loop is unscanned state that timing and equivalence cannot follow. A fix that needs a new register or a held value therefore needs new base layers.
+The clusters hold no flip-flop. A spare register needs a clock. On a clock net of the finished layout it would change that net and the clock tree, which the change keeps, and with its clock pin tied it would be an unclocked register that sign-off's ``constrained`` check refuses. It would also be a flip-flop outside the 16 scan chains that doc/integration.rst and the scan description list. Gates wired into a loop are no substitute, because the loop is unscanned state that timing and equivalence cannot follow. A fix that needs a new register or a held value therefore needs new base layers.
 
 Number and placement
 ~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +216,7 @@ About 2% of the standard-cell area is a usual share. The base revision has 916,7
 
 Clusters are placed near the logic that a fix would touch. The sites are chosen on a 20 um grid of the core outside the macros, in two passes over the placed logic cells (every cell other than fill, decap and taps), counted in 10 um bins. The first pass picks, one at a time, the site that brings the most cells within 190 um of a cluster, until every cell is that near. On the release 1.1 layouts it needs 93 clusters in each revision, and every logic cell then lies within 191.8 um (base) and 193.5 um (reduced) of a cluster. The second pass places the remaining 35 clusters one at a time where they bring the most cells within 100 um of a cluster, so the dense logic of the east region and the south band gets the most spares. With all 128, 90.4% of the base's logic cells (89.6% of the reduced revision's) lie within 100 um of a cluster. The channel mouths are excluded because routing is tightest there: no site lies within 60 um of a channel and within 80 um of the strip's north or south edge. The north band between the channels and the channels away from their ends stay open, so the lane writers and the drain's capture registers have clusters near them.
 
-The spare cells take the sites of fill and decap cells only. Around each cluster site, within 120 um, the rows are searched for runs of fill and decap cells between taps and logic cells, and the cluster's cells are packed into the nearest runs. A site under a released wire on li1 or met1 is not used, because a spare there could not be reached without moving that wire. The fill and decap cells that the spares overlap are removed, and the free sites that remain are filled again with fill and decap cells. The plain fill cells beside every tie cell of release 1.1 are never taken, so no spare and no refill abuts a ``conb_1``, which would break the kit's ``npc.2`` rule.
+The spare cells take the sites of fill and decap cells only. Around each cluster site, within 120 um, the rows are searched for runs of fill and decap cells between taps and logic cells, and the cluster's cells are packed into the nearest runs. A site under a released wire on li1 or met1 is not used, because a spare there could not be reached without moving that wire. The fill and decap cells that the spares overlap are removed, and the free sites that remain are filled again with fill and decap cells. The plain fill cells beside every tie cell of the finished layout are never taken, so no spare and no refill abuts a ``conb_1``, which would break the kit's ``npc.2`` rule.
 
 Names and the spares list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,9 +228,9 @@ A metal-only change is made by a flow stage that reads a list of connections, on
 Start database and what each step changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change starts from each revision's released database of release 1.1, after filler, and not from its checkpoint before filler. The released database is the one that sign-off passed, with its antenna diodes and routes, and only the fill and decap cells that the spares overlap are taken out. Starting before filler would mean running the finishing stage again, which names every fill cell afresh and routes the antenna diodes again, so the comparison with the released layout would show changes that have nothing to do with the spares.
+The change starts from each revision's finished database, after filler, and not from its checkpoint before filler. The finished database is complete, with its antenna diodes and routes, and only the fill and decap cells that the spares overlap are taken out. Starting before filler would mean running the finishing stage again, which names every fill cell afresh and routes the antenna diodes again, so the comparison with the finished layout would show changes that have nothing to do with the spares.
 
-The tie nets are routed with every wire of release 1.1 held in place: for that route every other net is made special, with its wiring as fixed special wiring, and afterwards it takes its own wiring back. The router cannot move a released wire, so no net of release 1.1 is rerouted. The steps and what they can change are:
+The tie nets are routed with every wire of the finished layout held in place: for that route every other net is made special, with its wiring as fixed special wiring, and afterwards it takes its own wiring back. The router cannot move a released wire, so no net of the finished layout is rerouted. The steps and what they can change are:
 
 =========================== ==================================================================================================
 Step                        What it can change
@@ -240,7 +242,7 @@ Tie net routing             New wires on met1 and met2 inside each cluster, whos
 Metal-only change           The nets that it touches and their new paths through the spares. Base layers stay as they are
 =========================== ==================================================================================================
 
-Sign-off's ``frozen`` check compares each final layout with its start. For the spares, it keeps the ports, netlist, logic, clock tree, placement, pins, pin order, outline and the layers met3 to met5 with their vias, and excepts only the ``spare_*`` cells and nets and the fill and decap cells (``FILLER_*``) of release 1.1. Its goals hold ``cells_moved``, ``cells_resized`` and ``nets_rerouted`` at 0. For a metal-only change, it keeps the ports, clock tree, placement, base layers, pins, pin order, outline and every layer that the change does not use, with nothing excepted. The netlist and logic change by design, and sign-off's equivalence checks prove the changed layout against the patched RTL instead. Every target of release 1.1 holds for release 1.2, and its sign-off is rerun in full on the changed layouts.
+Sign-off's ``frozen`` check compares each final layout with its start. For the spares, it keeps the ports, netlist, logic, clock tree, placement, pins, pin order, outline and the layers met3 to met5 with their vias, and excepts only the ``spare_*`` cells and nets and the fill and decap cells (``FILLER_*``) of the finished layout. Its goals hold ``cells_moved``, ``cells_resized`` and ``cells_removed`` at 0 and ``nets_rerouted`` at the 256 tie nets. For a metal-only change, it keeps the ports, clock tree, placement, base layers, pins, pin order, outline and every layer that the change does not use, with nothing excepted. The netlist and logic change by design, and sign-off's equivalence checks prove the changed layout against the patched RTL instead. Every target holds with the spares, and sign-off is rerun in full on the layouts with spares.
 
 Verification
 ------------
@@ -250,4 +252,4 @@ The reference model (tb/amf_model.sv) and the self-checking testbench (tb/amf_tb
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3dde27c, after the first whole sign-off run and the trigger pipeline that its timing called for. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
+The RTL was frozen at commit 3dde27c, after the first whole sign-off run and the trigger pipeline that its timing called for. It has changed once since, at commit 066b91f, where two faults in the register crossing were mended (runs/crossing-1.rst). A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in runs/.

@@ -96,16 +96,16 @@ amf-spares-reduced,bench_host_beats_per_kcycle,166
 amf-spares-reduced,bench_host_read_beats_per_kcycle,166
 amf-spares-reduced,bench_meas_beats_per_kcycle,168.6
 amf-spares-reduced,bench_meas_read_beats_per_kcycle,168.8
-amf-spares-reduced,cell_area_um2,960636
-amf-spares-reduced,core_area_um2,7.25189e+06
-amf-spares-reduced,die_area_um2,7.38702e+06
-amf-spares-reduced,excepted_endpoints,2542
+amf-spares-reduced,cell_area_um2,946200
+amf-spares-reduced,core_area_um2,7.25074e+06
+amf-spares-reduced,die_area_um2,7.38598e+06
+amf-spares-reduced,excepted_endpoints,2538
 amf-spares-reduced,exceptions,12
-amf-spares-reduced,hold_slack_ns,0.029447
+amf-spares-reduced,hold_slack_ns,0.038354
 amf-spares-reduced,max_delays_ns,12
 amf-spares-reduced,period_ns,12
-amf-spares-reduced,power_mw,160.367
-amf-spares-reduced,setup_slack_ns,1.12637
-amf-spares-reduced,synth_cells,44747
-amf-spares-reduced,timed_endpoints,77207
-amf-spares-reduced,wire_length_um,4.64206e+06
+amf-spares-reduced,power_mw,159.659
+amf-spares-reduced,setup_slack_ns,1.33773
+amf-spares-reduced,synth_cells,44564
+amf-spares-reduced,timed_endpoints,77214
+amf-spares-reduced,wire_length_um,4.65537e+06
