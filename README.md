@@ -67,7 +67,7 @@ You need the tools that tools/README.rst lists, the sky130A kit in `$PDK_ROOT`, 
 
     make ci
 
-which runs sign-off's checks of the RTL and the benches, the flow through global placement with its checks, the equivalence check of that netlist against the RTL, sign-off's early check of the constraints and taps, the floorplan and scan check, and the reset reach check on the synthesized netlist with its damaged copy. `.ci/run` calls it; it passed as `make ci CPUS=8-14 THREADS=7` in a clean clone of commit 51b17a5 with an empty HOME in 43 minutes, pinned away from a sign-off run that held the other cores. The later commits change sign-off's feed points, the tool notes, the documents and the run records, which that command does not judge.
+which runs sign-off's checks of the RTL and the benches, the flow through global placement with its checks, the equivalence check of that netlist against the RTL, sign-off's early check of the constraints and taps, the floorplan and scan check, the status reads across a core reset with the handshake probed, and the reset reach check on the synthesized netlist with its damaged copy. `.ci/run` calls it; it passed as `make ci CPUS=8-14 THREADS=7` in a clean clone of commit 51b17a5 with an empty HOME in 43 minutes, pinned away from a sign-off run that held the other cores. The later commits change sign-off's feed points, the tool notes, the documents and the run records, which that command does not judge.
 
 | Target | What it does |
 |---|---|
@@ -78,6 +78,7 @@ which runs sign-off's checks of the RTL and the benches, the flow through global
 | `make layouts` | Both revisions side by side |
 | `make check-pins` | Pin comparison of the reduced revision against the base |
 | `make scan-sim`, `make xprop` | Scan shift through every chain, with both clocks at their own rates, and the four-state reset simulation on the base's final netlist; `-reduced` targets do the same on the reduced revision's |
+| `make status-reset` | The status reads across a core reset on the RTL, with the status handshake's state probed at each of the 128 assertions; every state must be hit and every read must return the last snapshot |
 | `make reset-reach` | Where each reset reaches as data in the base's final netlist; `-reduced` and `-synth` do the same on the reduced revision's and the synthesized netlist, and `reset-reach-bad` must refuse a copy with the ring reset on the commit clock gate's enable |
 | `make views` | The hand-off views of both revisions (GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, scan description, timing of `scan_en`) and the pin report, each checked (doc/integration.rst) |
 | `make equiv-final` | The final netlist of each revision against the RTL, register by register, with each cloned clock gate taken as a copy of its original; `make equiv-final-bad` moves one clone to another gate's enable, which the check must refuse |
