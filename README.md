@@ -10,14 +10,14 @@ The picture shows the base revision of release 1.3 with its spare cells (layouts
 
 Release 1.3 mends two faults in the crossing between `clk` and `ring_clk` that releases 1.0 to 1.2 carry. A core reset alone could change the status that the ring returns: in 50 of 128 phases of the status handshake, status reads during the reset returned the cleared counters instead of the last snapshot. And the ring reset's assertion reached the core's commit clock gate and its action flops between `clk` edges, so a transfer that met it could be taken in part. The core now sees each reset through a plain two-flop synchronizer, assertion included, and the status bus is announced three cycles after it is loaded, unless the core reset has been seen by then (commits 066b91f and 6cbb1b2, runs/crossing-1.rst). Both revisions were laid out anew from the changed RTL by the same flow, with one change to the clock tree's cloning rule, and carry 128 clusters of spare cells as release 1.2 did.
 
-**Release 1.3's reduced revision is signed off; its base revision is not yet**: on its layouts (commit 51b17a5), the whole run `crossing-1r` (reduced) of signoff/amf-spares.toml with `--record` printed SIGNOFF PASS amf-spares-reduced, with sign-off's `frozen` check passing against the same layout before the spares. The base revision's whole run `crossing-1` was still running when this commit was made: two earlier starts were stopped, and every check of the base has passed in one of them except the drop and DRC checks, which none finished with the corrected feed points (runs/crossing-1.rst). No `--release` run has been made. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) stay signed off and released at their commits, with the two faults.
+**Release 1.3's reduced revision is signed off; its base revision is not yet**: on its layouts (commit 51b17a5), the whole run `crossing-1r` (reduced) of signoff/amf-spares.toml with `--record` printed SIGNOFF PASS amf-spares-reduced, with sign-off's `frozen` check passing against the same layout before the spares. The base revision's whole run `crossing-1` had passed 29 checks, every one but DRC, when it was stopped for this commit after 80 minutes, with KLayout's DRC about half done; two earlier starts had also been stopped (runs/crossing-1.rst). So the base revision has no SIGNOFF PASS yet, and its DRC on these layouts is open. No `--release` run has been made. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) stay signed off and released at their commits, with the two faults.
 
-The table gives release 1.3's figures beside release 1.2's. Sign-off's figures come from `crossing-1r` (release 1.3, reduced) and from `spares-1` and `spares-1r` (release 1.2); the base revision of release 1.3 has only the flow's figures until `crossing-1` ends. The clock rows come from the flow's clock report of the same layouts. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
+The table gives release 1.3's figures beside release 1.2's. Sign-off's figures come from `crossing-1r` (release 1.3, reduced) and from `spares-1` and `spares-1r` (release 1.2); the base revision's setup, hold and drop come from the reports of the unfinished `crossing-1`, and its other sign-off figures are open. The clock rows come from the flow's clock report of the same layouts. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
 | Target | Specification or release aim | Base 1.3 | Reduced 1.3 | Base / reduced 1.2 |
 |---|---|---|---|---|
-| Setup slack at ss, both modes | 12.0 ns, 0.36 ns uncertainty, 5% OCV; at least +0.10 ns | open | +1.338 ns | +1.493 / +1.126 ns |
-| Hold slack, every corner and mode | at least 0, 0.05 ns uncertainty | open | +0.038 ns | +0.007 / +0.029 ns |
+| Setup slack at ss, both modes | 12.0 ns, 0.36 ns uncertainty, 5% OCV; at least +0.10 ns | +1.028 ns (`crossing-1`, unfinished) | +1.338 ns | +1.493 / +1.126 ns |
+| Hold slack, every corner and mode | at least 0, 0.05 ns uncertainty | +0.066 ns at ff (`crossing-1`, unfinished) | +0.038 ns | +0.007 / +0.029 ns |
 | Port registers from the mean (sign-off, worst of both modes, ss) | within 0.30 ns | open | 0.171 ns | 0.113 / 0.106 ns |
 | Port registers from the mean (clock report, ss / tt / ff) | within 0.30 ns | 0.120 / 0.081 / 0.064 ns | 0.127 / 0.081 / 0.059 ns | 0.119 / 0.078 / 0.063 and 0.102 / 0.068 / 0.065 ns |
 | `clk` mean insertion at ss / tt / ff (clock report) | at most 4.5 ns at ss | 4.13 / 2.33 / 1.58 ns | 4.12 / 2.33 / 1.58 ns | 4.10 / 2.30 / 1.55 and 4.21 / 2.34 / 1.58 ns |
@@ -36,8 +36,8 @@ The table gives release 1.3's figures beside release 1.2's. Sign-off's figures c
 | Cells after synthesis | at most 1.5 x 68,000 | 44,564 (sign-off's count) | same netlist | 44,747 |
 | Die area | at most 7,750,000 um2 | 7,699,726 um2 (flow) (4,806.08 x 1,602.08 um) | 7,385,984 um2 (4,806.08 x 1,536.80 um) | 7,700,248 / 7,387,017 um2 |
 | Utilization (flow's script) | 40% at start; reduced at most 48% | 43.5% | 45.6% | 43.6 / 45.8% |
-| Static IR drop, VSS | 3% per rail | open | 1.49% | 1.48 / 1.50% |
-| DRC, LVS, antennas | clean | open | 0 DRC markers, LVS clean, 0 antenna nets | clean |
+| Static IR drop, VSS | 3% per rail | 1.48% (`crossing-1`, unfinished) | 1.49% | 1.48 / 1.50% |
+| DRC, LVS, antennas | clean | DRC open; LVS clean, 0 antenna nets (`crossing-1`) | 0 DRC markers, LVS clean, 0 antenna nets | clean |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (`crossing-1r`) | same benches | 99.7% lines, 99.6% branches |
 | Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (`crossing-1r`) | same benches | 96.7% of all, 95% of control |
 
@@ -111,7 +111,7 @@ Closed: the specification, the reference model and the self-checking testbench (
 
 Open:
 
-- The base revision of release 1.3 is not signed off: its whole run `crossing-1` had not ended when this commit was made (its drop and DRC checks, with the corrected feed points, are the ones that no run of the base has finished). runs/signoff.csv therefore still holds release 1.2's figures for the base, so a run of the base without `--record` compares it with release 1.2 until `crossing-1` has recorded it.
+- The base revision of release 1.3 is not signed off: its whole run `crossing-1` passed every check but DRC and was stopped for this commit while KLayout's DRC was about half done. The reduced revision's DRC, on the same flow, passed with 0 markers. runs/signoff.csv therefore still holds release 1.2's figures for the base, so a run of the base without `--record` compares it with release 1.2 until `crossing-1` has recorded it.
 - Release 1.3 has no `--release` run, and `make signoff` has not been run for it from a clean clone, so the claim that a clean clone rebuilds its layouts byte for byte rests on the flow's fixed thread counts, not on a rebuild.
 - Release 1.1's two power targets stay missed. The reduced revision of release 1.3 takes 19.39 mW in its clock network and 159.66 mW in all at tt on the workload (`crossing-1r`), against release 1.0's 17.68 and 158.68 mW; runs/power-1.rst records the four changes of the flow aimed at it.
 - Sign-off's own clock spread of the reduced revision is 0.366 ns at ss (`crossing-1r`), where the flow's clock report gives 0.292 ns on its own extraction. Sign-off sets no limit on that figure, but it lies 0.066 ns above the flow's 0.30 ns limit, and on release 1.3 the difference was not traced.
