@@ -261,8 +261,8 @@ A fix is a list of connections, one line for each pin that moves (instance, pin,
 Known limits
 ------------
 
-* Release 1.3 (layouts of commit 51b17a5, with spare cells) mends the register crossing. Its reduced revision is signed off (``crossing-1r``). Its base revision's whole run ``crossing-1`` passed every check but DRC and was stopped while DRC ran, so the base has no sign-off yet, and neither revision has a release run. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) are signed off and released in both revisions with the faults that release 1.3 mends, and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.3's unless they name another release.
-* The clock network takes 19.4 mW at tt on the workload in the reduced revision of release 1.3 (19.5 and 20.3 mW in release 1.2's base and reduced revision), more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
+* Release 1.3 (layouts of commit 51b17a5, with spare cells) mends the register crossing. Both revisions are signed off (``crossing-1``, ``crossing-1r``); neither has a release run. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) are signed off and released in both revisions with the faults that release 1.3 mends, and release 1.0 (commit 9ac50ba) stays buildable. The figures here are release 1.3's unless they name another release.
+* The clock network takes 19.3 mW (base) and 19.4 mW (reduced) at tt on the workload in release 1.3 (19.5 and 20.3 mW in release 1.2), more than release 1.0's 17.6 and 17.7 mW; that is the price of the shorter, even tree (runs/power-1.rst).
 * The clock network holds 126 (base) and 123 (reduced) clones of the 85 clock gates, and 186 and 340 delay cells that even out register groups. Sign-off's equivalence check proves each final netlist equal to synthesis with them, and ``make equiv-final`` proves each final netlist equal to the RTL register by register, with every clone taken as a copy of its original gate (both revisions of release 1.3 pass with 17,180 registers paired, on the layouts without spares; a clone moved to another enable was refused on release 1.1's).
 * The macros have a typical timing view only, derated by 10%. Every figure on a path through them, and the macros' power, is an estimate.
 * The timing models leave out ``scan_en``, which both modes hold constant. Its window stands under Test mode and scan, from a report of its own rather than from sign-off.

@@ -43,7 +43,7 @@ crossing-0  066b91f routed, clock report  n/a               n/a        n/a      
 crossing-1a a137870 spares layout, whole  n/a               n/a        n/a       0        n/a   base; stopped at 57 min
 crossing-1b 51b17a5 spares layout, whole  n/a               n/a        n/a       0        n/a   base; stopped at 75 min (drop)
 crossing-1r c4c18d6 spares layout, whole  +1.338            0          +0.038    0        0     45.6%, reduced, SIGNOFF PASS
-crossing-1  c4c18d6 spares layout, whole  +1.028            0          +0.066 ff 0        n/a   base; 29 passed, stopped in DRC
+crossing-1  c4c18d6 spares layout, whole  +1.028            0          +0.066    0        0     43.5%, base, SIGNOFF PASS
 =========== ======= ===================== ================= ========== ========= ======== ===== ========================
 
-signoff-1's setup figure comes from paths that start at the static scan enable, which the functional constraints then left free; its TNS covers 732 such endpoints. timing-2 is the ``--only`` timing run on the next layout, with the corrected constraints. signoff-2 ran while the RTL changed under it, so its ``rtl`` check compares the routed netlist with newer RTL (see signoff-2.rst). route-4 is the frozen RTL routed, with sign-off's ``--only`` timing, clock, antenna and RTL checks. signoff-3 is the recorded whole run of the base revision (runs/signoff-3.rst). signoff-3r, the reduced revision's run on the same commit, failed the tap distance and the trunk's slew at ss and was ended by a machine restart before its verdict; it recorded nothing. signoff-4r and signoff-4 are the recorded whole runs of both revisions on the layouts of one commit (runs/signoff-4.rst); the base layout is signoff-3's, byte for byte. release-1r and release-1 are the same command with ``--release`` on the same layouts. closure-a and closure-b are whole runs of the base revision on the frozen RTL that left clock and control net slew misses, recorded with their fixes; their cell count is sign-off's count of the frozen RTL's synthesized netlist without the eight macros. signoff-5, signoff-6 and signoff-7r judge release 1.1's clock tree (runs/signoff-5.rst): signoff-5 (base) failed sign-off's clock slew at tt and data slew at ss, and signoff-6 (base) the clock slew at tt at three registers, and both were ended during DRC; signoff-7r is the recorded whole run of the reduced revision on the layouts of commit afc2010. power-1 to power-4 are four changes of the flow aimed at the clock network's power, judged on both revisions by the flow's clock report and by the clock network's power at tt computed as sign-off's power step does, with the activity of the last sign-off runs (runs/power-1.rst); power-2 to power-4 are patches against commit 668af24, kept in runs/power/. signoff-8 and signoff-8r are the recorded whole runs of release 1.1 on the layouts of commit 668af24, made in a clean clone (runs/signoff-8.rst). release-2 is the base revision's release run on the same layouts, after the record was committed (commit 0526808). release-3 and release-3r are the release runs of both revisions from one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit c2f0512, whose layouts equal those of 668af24 byte for byte (runs/signoff-8.rst). spares-1 and spares-1r are the recorded whole runs of release 1.2, the layouts of release 1.1 with spare clusters added by ``make spares`` at commit 88eacc5, judged by signoff/amf-spares.toml with a ``frozen`` comparison against release 1.1 (runs/spares-1.rst). drill-1 is the whole run of the metal-only drill on a copy of release 1.2's base revision, which failed only the slew limit at three pins of the change; drill-2 is the ``--only`` run of the fixed change, on that commit's list of connections (runs/drill-1.rst). release-4, release-4r and drill-3 come from one ``make signoff SIGNOFF_FLAGS=--release DRILL_FLAGS=--record`` in a clean clone of commit 250b589, whose release 1.2 layouts equal those of 88eacc5 byte for byte: the release runs of both revisions of release 1.2 (runs/spares-1.rst) and the recorded whole run of the fixed drill (runs/drill-1.rst). crossing-0 is the first layout of release 1.3's RTL (commit 066b91f), whose base revision failed the flow's clock report at a mean insertion of 4.514 ns at ss; the cloning rule of commit fa59daa mended it (runs/crossing-1.rst). crossing-1a and crossing-1b are whole runs of release 1.3's base revision that were stopped: the first when the status-reset bench was seen to stop sign-off's mutants check, the second when sign-off's drop check refused the supply feed points of release 1.2's outline; every check that either had finished passed. crossing-1r is the recorded whole run of release 1.3's reduced revision, the layout of commit 51b17a5 with spare clusters, judged by signoff/amf-spares.toml at commit c4c18d6 with a ``frozen`` comparison against the same layout without spares; crossing-1, the base revision's, passed every check but DRC and was stopped while DRC ran, for the landing of this commit (runs/crossing-1.rst).
+signoff-1's setup figure comes from paths that start at the static scan enable, which the functional constraints then left free; its TNS covers 732 such endpoints. timing-2 is the ``--only`` timing run on the next layout, with the corrected constraints. signoff-2 ran while the RTL changed under it, so its ``rtl`` check compares the routed netlist with newer RTL (see signoff-2.rst). route-4 is the frozen RTL routed, with sign-off's ``--only`` timing, clock, antenna and RTL checks. signoff-3 is the recorded whole run of the base revision (runs/signoff-3.rst). signoff-3r, the reduced revision's run on the same commit, failed the tap distance and the trunk's slew at ss and was ended by a machine restart before its verdict; it recorded nothing. signoff-4r and signoff-4 are the recorded whole runs of both revisions on the layouts of one commit (runs/signoff-4.rst); the base layout is signoff-3's, byte for byte. release-1r and release-1 are the same command with ``--release`` on the same layouts. closure-a and closure-b are whole runs of the base revision on the frozen RTL that left clock and control net slew misses, recorded with their fixes; their cell count is sign-off's count of the frozen RTL's synthesized netlist without the eight macros. signoff-5, signoff-6 and signoff-7r judge release 1.1's clock tree (runs/signoff-5.rst): signoff-5 (base) failed sign-off's clock slew at tt and data slew at ss, and signoff-6 (base) the clock slew at tt at three registers, and both were ended during DRC; signoff-7r is the recorded whole run of the reduced revision on the layouts of commit afc2010. power-1 to power-4 are four changes of the flow aimed at the clock network's power, judged on both revisions by the flow's clock report and by the clock network's power at tt computed as sign-off's power step does, with the activity of the last sign-off runs (runs/power-1.rst); power-2 to power-4 are patches against commit 668af24, kept in runs/power/. signoff-8 and signoff-8r are the recorded whole runs of release 1.1 on the layouts of commit 668af24, made in a clean clone (runs/signoff-8.rst). release-2 is the base revision's release run on the same layouts, after the record was committed (commit 0526808). release-3 and release-3r are the release runs of both revisions from one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit c2f0512, whose layouts equal those of 668af24 byte for byte (runs/signoff-8.rst). spares-1 and spares-1r are the recorded whole runs of release 1.2, the layouts of release 1.1 with spare clusters added by ``make spares`` at commit 88eacc5, judged by signoff/amf-spares.toml with a ``frozen`` comparison against release 1.1 (runs/spares-1.rst). drill-1 is the whole run of the metal-only drill on a copy of release 1.2's base revision, which failed only the slew limit at three pins of the change; drill-2 is the ``--only`` run of the fixed change, on that commit's list of connections (runs/drill-1.rst). release-4, release-4r and drill-3 come from one ``make signoff SIGNOFF_FLAGS=--release DRILL_FLAGS=--record`` in a clean clone of commit 250b589, whose release 1.2 layouts equal those of 88eacc5 byte for byte: the release runs of both revisions of release 1.2 (runs/spares-1.rst) and the recorded whole run of the fixed drill (runs/drill-1.rst). crossing-0 is the first layout of release 1.3's RTL (commit 066b91f), whose base revision failed the flow's clock report at a mean insertion of 4.514 ns at ss; the cloning rule of commit fa59daa mended it (runs/crossing-1.rst). crossing-1a and crossing-1b are whole runs of release 1.3's base revision that were stopped: the first when the status-reset bench was seen to stop sign-off's mutants check, the second when sign-off's drop check refused the supply feed points of release 1.2's outline; every check that either had finished passed. crossing-1r and crossing-1 are the recorded whole runs of release 1.3, the layouts of commit 51b17a5 with spare clusters, judged by signoff/amf-spares.toml at commit c4c18d6 with a ``frozen`` comparison against the same layouts without spares (runs/crossing-1.rst).

@@ -74,19 +74,19 @@ amf-spares-base,bench_host_beats_per_kcycle,166
 amf-spares-base,bench_host_read_beats_per_kcycle,166
 amf-spares-base,bench_meas_beats_per_kcycle,168.6
 amf-spares-base,bench_meas_read_beats_per_kcycle,168.8
-amf-spares-base,cell_area_um2,934699
-amf-spares-base,core_area_um2,7.5638e+06
-amf-spares-base,die_area_um2,7.70025e+06
-amf-spares-base,excepted_endpoints,2542
+amf-spares-base,cell_area_um2,926398
+amf-spares-base,core_area_um2,7.56316e+06
+amf-spares-base,die_area_um2,7.69972e+06
+amf-spares-base,excepted_endpoints,2536
 amf-spares-base,exceptions,12
-amf-spares-base,hold_slack_ns,0.007386
+amf-spares-base,hold_slack_ns,0.065936
 amf-spares-base,max_delays_ns,12
 amf-spares-base,period_ns,12
-amf-spares-base,power_mw,159.677
-amf-spares-base,setup_slack_ns,1.49347
-amf-spares-base,synth_cells,44747
-amf-spares-base,timed_endpoints,77213
-amf-spares-base,wire_length_um,4.72535e+06
+amf-spares-base,power_mw,160.202
+amf-spares-base,setup_slack_ns,1.02848
+amf-spares-base,synth_cells,44564
+amf-spares-base,timed_endpoints,77219
+amf-spares-base,wire_length_um,4.76469e+06
 amf-spares-reduced,bench_acq_cycles_per_row,2
 amf-spares-reduced,bench_acq_lost_words,0
 amf-spares-reduced,bench_cycles,17178

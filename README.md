@@ -10,34 +10,34 @@ The picture shows the base revision of release 1.3 with its spare cells (layouts
 
 Release 1.3 mends two faults in the crossing between `clk` and `ring_clk` that releases 1.0 to 1.2 carry. A core reset alone could change the status that the ring returns: in 50 of 128 phases of the status handshake, status reads during the reset returned the cleared counters instead of the last snapshot. And the ring reset's assertion reached the core's commit clock gate and its action flops between `clk` edges, so a transfer that met it could be taken in part. The core now sees each reset through a plain two-flop synchronizer, assertion included, and the status bus is announced three cycles after it is loaded, unless the core reset has been seen by then (commits 066b91f and 6cbb1b2, runs/crossing-1.rst). Both revisions were laid out anew from the changed RTL by the same flow, with one change to the clock tree's cloning rule, and carry 128 clusters of spare cells as release 1.2 did.
 
-**Release 1.3's reduced revision is signed off; its base revision is not yet**: on its layouts (commit 51b17a5), the whole run `crossing-1r` (reduced) of signoff/amf-spares.toml with `--record` printed SIGNOFF PASS amf-spares-reduced, with sign-off's `frozen` check passing against the same layout before the spares. The base revision's whole run `crossing-1` had passed 29 checks, every one but DRC, when it was stopped for this commit after 80 minutes, with KLayout's DRC about half done; two earlier starts had also been stopped (runs/crossing-1.rst). So the base revision has no SIGNOFF PASS yet, and its DRC on these layouts is open. No `--release` run has been made. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) stay signed off and released at their commits, with the two faults.
+**Release 1.3 is signed off in both revisions, not released**: on its layouts (commit 51b17a5), the whole runs `crossing-1` (base) and `crossing-1r` (reduced) of signoff/amf-spares.toml with `--record` printed SIGNOFF PASS amf-spares-base and SIGNOFF PASS amf-spares-reduced, with sign-off's `frozen` check passing against the same layouts before the spares. Two earlier starts of the base were stopped, for reasons that runs/crossing-1.rst records. No `--release` run has been made. Release 1.2 (layouts of commit 88eacc5) and release 1.1 (layouts of commit 668af24) stay signed off and released at their commits, with the two faults.
 
-The table gives release 1.3's figures beside release 1.2's. Sign-off's figures come from `crossing-1r` (release 1.3, reduced) and from `spares-1` and `spares-1r` (release 1.2); the base revision's setup, hold and drop come from the reports of the unfinished `crossing-1`, and its other sign-off figures are open. The clock rows come from the flow's clock report of the same layouts. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
+The table gives release 1.3's figures beside release 1.2's. Sign-off's figures come from `crossing-1` and `crossing-1r` (release 1.3) and from `spares-1` and `spares-1r` (release 1.2). The clock rows come from the flow's clock report of the same layouts. Figures on paths through the FIFO macros rest on their typical-only timing view, derated by 10%, and are estimates. So is the macros' power, which adds the specification's 8 mW a macro to that view's figure.
 
 | Target | Specification or release aim | Base 1.3 | Reduced 1.3 | Base / reduced 1.2 |
 |---|---|---|---|---|
-| Setup slack at ss, both modes | 12.0 ns, 0.36 ns uncertainty, 5% OCV; at least +0.10 ns | +1.028 ns (`crossing-1`, unfinished) | +1.338 ns | +1.493 / +1.126 ns |
-| Hold slack, every corner and mode | at least 0, 0.05 ns uncertainty | +0.066 ns at ff (`crossing-1`, unfinished) | +0.038 ns | +0.007 / +0.029 ns |
-| Port registers from the mean (sign-off, worst of both modes, ss) | within 0.30 ns | open | 0.171 ns | 0.113 / 0.106 ns |
+| Setup slack at ss, both modes | 12.0 ns, 0.36 ns uncertainty, 5% OCV; at least +0.10 ns | +1.028 ns | +1.338 ns | +1.493 / +1.126 ns |
+| Hold slack, every corner and mode | at least 0, 0.05 ns uncertainty | +0.066 ns | +0.038 ns | +0.007 / +0.029 ns |
+| Port registers from the mean (sign-off, worst of both modes, ss) | within 0.30 ns | 0.132 ns | 0.171 ns | 0.113 / 0.106 ns |
 | Port registers from the mean (clock report, ss / tt / ff) | within 0.30 ns | 0.120 / 0.081 / 0.064 ns | 0.127 / 0.081 / 0.059 ns | 0.119 / 0.078 / 0.063 and 0.102 / 0.068 / 0.065 ns |
 | `clk` mean insertion at ss / tt / ff (clock report) | at most 4.5 ns at ss | 4.13 / 2.33 / 1.58 ns | 4.12 / 2.33 / 1.58 ns | 4.10 / 2.30 / 1.55 and 4.21 / 2.34 / 1.58 ns |
 | `clk` spread over all registers at ss / ff (clock report) | at most 0.30 ns at ss; at ff no more than release 1.0 (0.156 / 0.187 ns) | 0.267 / 0.124 ns | 0.292 / 0.131 ns | 0.270 / 0.135 and 0.269 / 0.127 ns |
 | `ring_clk` mean insertion at ss | explained (doc/plan.rst) | 3.39 ns | 3.35 ns | 3.40 / 3.34 ns |
-| Clock slew at tt (sign-off) | at most 150 ps | open | 120.5 ps | 126.0 / 122.8 ps |
-| Clock network power at tt on the workload | release 1.1: lower than release 1.0 (17.60 / 17.68 mW) | open | 19.39 mW | 19.54 / 20.29 mW (missed) |
-| Total power at tt on the workload | release 1.1: not higher than release 1.0 (158.74 / 158.68 mW) | open | 159.66 mW | 159.68 / 160.37 mW (missed) |
+| Clock slew at tt (sign-off) | at most 150 ps | 124.1 ps | 120.5 ps | 126.0 / 122.8 ps |
+| Clock network power at tt on the workload | release 1.1: lower than release 1.0 (17.60 / 17.68 mW) | 19.28 mW | 19.39 mW | 19.54 / 20.29 mW (missed) |
+| Total power at tt on the workload | release 1.1: not higher than release 1.0 (158.74 / 158.68 mW) | 160.20 mW | 159.66 mW | 159.68 / 160.37 mW (missed) |
 | Spare cells | about 2% of the cell area; every logic cell within about 200 um of a cluster | 2,048 gates and 128 tie cells; farthest cell 191.7 um | the same cells; farthest cell 194.2 um | the same cells; farthest 190.8 / 193.5 um |
-| Cells of the layout moved, removed or resized by the spares (sign-off `frozen`) | none | open | 0, 0, 0 | 0, 0, 0 |
-| Nets rerouted (sign-off `frozen`) | the 256 tie nets only | open | 256 | 256 |
+| Cells of the layout moved, removed or resized by the spares (sign-off `frozen`) | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Nets rerouted (sign-off `frozen`) | the 256 tie nets only | 256 | 256 | 256 |
 | Status reads during a core reset | the last snapshot (Itri-AMF interface, section Status registers) | 128 of 128 trials, every handshake state (`make status-reset`) | same RTL | 78 of 128 (50 return 0) |
 | Reset reach (`make reset-reach`) | each reset enters the other domain or a clock gate only through a two-flop synchronizer | pass, both resets | pass, both resets | ring reset fails at 8 pins (synthesized netlist of 0c54208) |
 | Throughput | at most 2.0 cycles a row, no lost word | 2.0 cycles a row, 0 lost words (bench `workload`) | same RTL | same |
 | Pin to FIFO write | at most 4 cycles | 3 cycles, proved for all lanes (formal/lane_writer) | same RTL | same |
 | Cells after synthesis | at most 1.5 x 68,000 | 44,564 (sign-off's count) | same netlist | 44,747 |
-| Die area | at most 7,750,000 um2 | 7,699,726 um2 (flow) (4,806.08 x 1,602.08 um) | 7,385,984 um2 (4,806.08 x 1,536.80 um) | 7,700,248 / 7,387,017 um2 |
+| Die area | at most 7,750,000 um2 | 7,699,725 um2 (4,806.08 x 1,602.08 um) | 7,385,984 um2 (4,806.08 x 1,536.80 um) | 7,700,248 / 7,387,017 um2 |
 | Utilization (flow's script) | 40% at start; reduced at most 48% | 43.5% | 45.6% | 43.6 / 45.8% |
-| Static IR drop, VSS | 3% per rail | 1.48% (`crossing-1`, unfinished) | 1.49% | 1.48 / 1.50% |
-| DRC, LVS, antennas | clean | DRC open; LVS clean, 0 antenna nets (`crossing-1`) | 0 DRC markers, LVS clean, 0 antenna nets | clean |
+| Static IR drop, VSS | 3% per rail | 1.48% | 1.49% | 1.48 / 1.50% |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets | 0 DRC markers, LVS clean, 0 antenna nets | clean |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (`crossing-1r`) | same benches | 99.7% lines, 99.6% branches |
 | Mutants | 85% of all, 70% of control | 96.7% of all, 95% of control (`crossing-1r`) | same benches | 96.7% of all, 95% of control |
 
@@ -107,13 +107,12 @@ Each stage writes a checkpoint under `build/amf/` (the layouts) or `build/spares
 
 The figures in this README come from the layouts of commit 51b17a5 for release 1.3 (runs `crossing-1`, `crossing-1r` and the flow's clock report) and of commit 88eacc5 for release 1.2 (runs `spares-1`, `spares-1r` and the flow's clock report).
 
-Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run and the status-reset bench as extra benches), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, release 1.0, release 1.1 and release 1.2 with its drill, each signed off and released at its own commit. For release 1.3: the two crossing faults mended in the RTL with a failing-then-passing bench and a netlist check of where each reset reaches, both layouts built anew with the spare clusters, their own checks and views (pins with 0 differences, scan shift 16 of 16 chains, four-state reset 26 of 26, timing models 0 beyond 15 ps, `scan_en` report passing at every corner, abstract 0 differences, reset reach passing for both resets, and `make equiv-final` passing on both final netlists without spares), and the reduced revision's whole run with `--record` (`crossing-1r`, SIGNOFF PASS). signoff/pending is empty, and the lock's testbench list is unchanged.
+Closed: the specification, the reference model and the self-checking testbench (twelve runs, and the `display_restart` run and the status-reset bench as extra benches), the RTL of every unit, the Murphi models, the lane writer and arbiter proofs, constraints for both modes, the flow from synthesis to GDS for both revisions, scan stitching and its simulation with both clocks at their own rates, the four-state reset simulation on both revisions' netlists, the hand-off views with their checks, release 1.0, release 1.1 and release 1.2 with its drill, each signed off and released at its own commit. For release 1.3: the two crossing faults mended in the RTL with a failing-then-passing bench and a netlist check of where each reset reaches, both layouts built anew with the spare clusters, their own checks and views (pins with 0 differences, scan shift 16 of 16 chains, four-state reset 26 of 26, timing models 0 beyond 15 ps, `scan_en` report passing at every corner, abstract 0 differences, reset reach passing for both resets, and `make equiv-final` passing on both final netlists without spares), and the whole runs with `--record` of both revisions (`crossing-1`, `crossing-1r`, SIGNOFF PASS). signoff/pending is empty, and the lock's testbench list is unchanged.
 
 Open:
 
-- The base revision of release 1.3 is not signed off: its whole run `crossing-1` passed every check but DRC and was stopped for this commit while KLayout's DRC was about half done. The reduced revision's DRC, on the same flow, passed with 0 markers. runs/signoff.csv therefore still holds release 1.2's figures for the base, so a run of the base without `--record` compares it with release 1.2 until `crossing-1` has recorded it.
 - Release 1.3 has no `--release` run, and `make signoff` has not been run for it from a clean clone, so the claim that a clean clone rebuilds its layouts byte for byte rests on the flow's fixed thread counts, not on a rebuild.
-- Release 1.1's two power targets stay missed. The reduced revision of release 1.3 takes 19.39 mW in its clock network and 159.66 mW in all at tt on the workload (`crossing-1r`), against release 1.0's 17.68 and 158.68 mW; runs/power-1.rst records the four changes of the flow aimed at it.
+- Release 1.1's two power targets stay missed. Release 1.3 takes 19.28 and 19.39 mW in its clock network and 160.20 and 159.66 mW in all at tt on the workload (base and reduced, `crossing-1` and `crossing-1r`), against release 1.0's 17.60 and 17.68 mW and 158.74 and 158.68 mW; runs/power-1.rst records the four changes of the flow aimed at it.
 - Sign-off's own clock spread of the reduced revision is 0.366 ns at ss (`crossing-1r`), where the flow's clock report gives 0.292 ns on its own extraction. Sign-off sets no limit on that figure, but it lies 0.066 ns above the flow's 0.30 ns limit, and on release 1.3 the difference was not traced.
 - Sign-off's `lock` check passed in the working checkout; in a clean clone it is not applicable, since the locked copies it compares with are not beside the clone.
 
