@@ -225,7 +225,7 @@ Acquisition stops when the core sees RUN become 0 or when a lane fault occurs. T
 DDR writes
 ----------
 
-The drain writes rows in order, in bursts of 16 rows (512 bytes) at 512-byte aligned addresses, so that no burst crosses a 4 KB page or the ring's end. When no new row has become complete for FLUSH_TIMEOUT cycles, or at a stop, the drain writes the complete rows of an unfinished group as a shorter burst. The rest of that group follows later as another burst inside the same 512-byte block. Write bursts carry AWID 0 and complete in order, and each B response acknowledges its burst's rows (ACK_ROW). At most eight write bursts wait for their B response, so one row every two cycles is sustained only while each B comes within 232 cycles of its burst's last W beat.
+The drain writes rows in order, in bursts of 16 rows (512 bytes) at 512-byte aligned addresses, so that no burst crosses a 4 KB page or the ring's end. When no new row has become complete for FLUSH_TIMEOUT cycles, or at a stop, the drain writes the complete rows of an unfinished group as a shorter burst. The rest of that group follows later as another burst inside the same 512-byte block. Write bursts carry AWID 0 and complete in order, and each B response acknowledges its burst's rows (ACK_ROW). At most eight write bursts wait for their B response, so one row every two cycles is sustained, at every WATERMARK, while each B comes within 208 cycles of its burst's last W beat on a port whose one data path sends R beats ahead of waiting W beats, and within 232 cycles on a port that takes each W beat as it is offered. The 24 cycles between the two are the R beats that may be outstanding when FILL rises above WATERMARK, at most 8 for each reader, which can all go ahead of one burst's W beats; above WATERMARK no read is granted.
 
 The AW for a slot is held while a read of the same slot is outstanding, so that a read never races the write that overwrites its slot. Row r is readable while its write has been acknowledged and no AW for row r + RING_ROWS has been issued.
 
