@@ -127,4 +127,5 @@ The weaknesses below are known.
 - `frozen` counts the 256 new tie nets as rerouted, so its goal holds `nets_rerouted` at 256 rather than 0; with exactly 256 counted, no other net changed.
 - The outline follows the synthesized cell area, so this RTL change moved it by 7.82 um in width and 2.72 um in height, and a chip floorplan made for release 1.2 must move the block's neighbours and the pins' connections by up to 8 um.
 - The `ring_clk` tree runs 2.9 mm from the west pin to the ring node, which the placer puts near x = 3,100 um instead of the planned west end; its 3.39 ns at ss was explained, not shortened (doc/plan.rst, section Clock tree).
+- The B latency bounds of the interface document's section DDR writes (208 cycles on a port whose one data path sends R beats ahead of waiting W beats, 232 cycles on one that takes each W beat as it is offered) are derived from the drain, the arbiter and the readers' credits. No committed test measures them: the `workload` bench's DDR model draws each B's delay from 2 to 20 cycles.
 - The Murphi models leave out the decimator, a second table entry, the 4 KB page limit, overflow, resets and compaction (doc/ordering_model.rst).
