@@ -67,7 +67,7 @@ You need the tools that tools/README.rst lists, the sky130A kit in `$PDK_ROOT`, 
 
     make ci
 
-which runs sign-off's checks of the RTL and the benches, the flow through global placement with its checks, the equivalence check of that netlist against the RTL, sign-off's early check of the constraints and taps, the floorplan and scan check, the status reads across a core reset with the handshake probed, and the reset reach check on the synthesized netlist with its damaged copy. `.ci/run` calls it; it passed as `make ci CPUS=8-14 THREADS=7` in a clean clone of commit 51b17a5 with an empty HOME in 43 minutes, pinned away from a sign-off run that held the other cores. The later commits change sign-off's feed points, the tool notes, the documents and the run records, which that command does not judge.
+which runs sign-off's checks of the RTL and the benches, the flow through global placement with its checks, the equivalence check of that netlist against the RTL, sign-off's early check of the constraints and taps, the floorplan and scan check, the status reads across a core reset with the handshake probed, and the reset reach check on the synthesized netlist with its damaged copy. `.ci/run` calls it; it passed in a clean clone of commit 5ac33ab with an empty HOME in 43 minutes. The later commits change only this README.
 
 | Target | What it does |
 |---|---|
